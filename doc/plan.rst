@@ -1,0 +1,195 @@
+Lilongwe-SPB implementation plan
+================================
+
+Lilongwe-SPB is one shading slice of a desktop GPU's SM: eight FP32 lanes
+that run 32-thread warps in four beats, and a crossbar that moves values
+between the threads of a warp. Four slices sit in each SM, and 48 SMs make
+192 instances on the chip. The slice is built in ASAP7 at 900 MHz as a top
+level ``spb`` with four placements of one hardened partition ``spb_part``.
+Each partition holds two lanes, a quarter of every register and the operand
+collectors that feed its lanes. The top holds the op fan-out, the constant
+store, the shuffle unit, the AXI4-Lite control block, the clock divider and
+the reset synchronizers.
+
+The ports, op encoding, registers and ordering rules are specified in
+doc/interface.rst. This document covers the structure, clocking, resets,
+scan, floorplan, power and budgets, with the sizes and margins derived.
+
+Sizes
+-----
+
+==============================  ==========  ============================
+item                            planned     basis
+==============================  ==========  ============================
+cells per partition             26,000      estimate of the hand-off sheet
+SRAMs per partition             4           register file banks
+cells of the top's own logic    15,000      estimate of the hand-off sheet
+SRAMs of the top                2           constant store
+cells in all                    119,000     4 x 26,000 + 15,000
+SRAMs in all                    18          fakeram_256x64, 16.72 x 42 um
+==============================  ==========  ============================
+
+The register file needs 8 warps x 32 registers x 4 beats = 1,024 rows of 64
+bits per partition, which is exactly four 256x64 banks. The constant store
+holds 1,024 constants of 32 bits, which is two banks.
+
+The number of operand collectors per partition, ``COLLECTORS`` in
+``spb_part_pkg``, moves the size most. Each collector holds three sources of
+four 64-bit beats, 768 flip-flops, plus its control. It is set to 4 and may
+lie between 2 and 6.
+
+Throughput
+----------
+
+An FMA reads 12 beats and writes 4 in each partition, and four banks give 16
+accesses in four cycles. One warp instruction every four cycles is therefore
+reached only when the stream loads every bank equally and no access waits at
+a bank for another. That is our reading of "sources avoid bank conflicts",
+and it is judged cycle by cycle.
+
+A collector receives its op at A+5 and reads beats 0 to 3 of its sources at
+A+6 to A+9. Beat b is dispatched to the FMA lanes as soon as beat b of all
+three sources is present, so a collector is free about seven cycles after it
+was filled. Two collectors then keep one instruction every four cycles when
+nothing waits, and the other two absorb bank conflicts and load-store waits.
+
+SHFL, LD and ST leave the partition through one register each, so only the
+oldest such collector may read, and it reads its register's beats in order.
+A shuffle needs 13 cycles from its first bank read to its last bank write
+when nothing waits, against the limit of 14 (see doc/interface.rst, "Timing
+of the shuffle path").
+
+Clocking
+--------
+
+``core_clk`` enters on the south edge and clocks everything. ``axi_clk`` is
+made by an ``spb_icg`` whose enable toggles every core cycle, so it rises on
+every second core edge and is high for half a core period. The two clocks
+come from one source with a fixed phase, and every path between them is
+timed as a single-cycle synchronous path. Data from the AXI4-Lite block to
+the core domain is taken only in the first core cycle after an ``axi_clk``
+edge, so that a write acts once. No multicycle or false path is needed
+inside or between the two clocks.
+
+``clkdiv_phase`` copies the divider's enable register, so it is high in the
+core cycle that ends with a rising edge of ``axi_clk``. In shift mode
+``scan_en`` opens the gate and the whole design runs on ``core_clk`` at
+100 MHz.
+
+Every register group with an enable is behind an ``spb_icg`` (ICGx1, test
+enable from ``scan_en``), and every gate's enable includes its domain's
+reset, since a closed gate would block a synchronous reset.
+
+Resets
+------
+
+Each reset pin goes through a two-stage ``spb_sync`` on its own clock, which
+asserts and releases at clock edges only. A ``core_clk`` copy of each reset
+drives the divider. The divider is cleared only while both core copies are
+asserted and the AXI domain's own reset has asserted, so ``axi_clk`` stops
+only after the AXI4-Lite block is in reset and starts again as soon as
+either reset is released. All other registers reset synchronously, which
+lets every register but the synchronizer stages be a scan flop. The
+partitions take the top's synchronized core reset through one more register
+of their own.
+
+Port outputs that accept or answer a transfer (readies, valids, credits and
+link-up levels) are gated by the registered internal reset of their domain.
+They fall in the first cycle of the internal reset and change only at edges
+of their own clock, so a running neighbor never sees a change inside its
+setup window.
+
+The minimum lengths follow from the stages a reset must pass:
+
+===================================================  ==========  ==========
+step                                                 core reset  AXI reset
+===================================================  ==========  ==========
+synchronizer, two stages                             2           2
+one more edge when the pin changes near an edge      1           1
+partition reset register                             1           ..
+clearing edge                                        1           1
+neighbor samples ``ls{p}_up`` low at two edges       2           ..
+``axi_clk`` stops only after the AXI copy asserted   ..          ..
+margin                                               1           ..
+minimum, in cycles of the domain's clock             8           4
+===================================================  ==========  ==========
+
+The AXI reset's four ``axi_clk`` cycles are eight core cycles, so both
+resets together also need eight core cycles: the core copies assert after
+two core edges, the AXI copy after at most three ``axi_clk`` edges, and the
+AXI4-Lite block is cleared at the next ``axi_clk`` edge before the divider
+stops.
+
+Scan
+----
+
+Every flip-flop except the synchronizer stages is replaced by SDFHx1 after
+floorplanning and stitched by location after global placement. Each
+partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and the
+top's own logic four more, so the top has 20 chains. SDFHx1 has only an
+inverted output, so each chain inverts at every stage; the scan shift test
+accounts for it. No chain ends on a synchronizer's first stage. Shift mode
+holds ``scan_en`` at 1 and runs ``core_clk`` at 10 ns.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle with the long edge north. A vertical spine of
+top logic runs down the middle. The two west partitions are placed R0 and
+the two east partitions MY, so one pin plan serves all four.
+
+::
+
+    north: ls0 | ls1 | ls2 | ls3 | op | fill | axi        (west to east)
+    +--------------------------------------------------------+
+    | u_part0  R0        |           | u_part3  MY           |
+    |                    |   spine   |                       |
+    +--------------------+  (top     +-----------------------+
+    | channel <= 12 um   |   logic)  | channel <= 12 um      |
+    +--------------------+           +-----------------------+
+    | u_part1  R0        |           | u_part2  MY           |
+    +--------------------------------------------------------+
+    south: core_clk, resets, scan
+
+- The spine holds, from north to south, the op ingress, the constant banks,
+  the AXI4-Lite block, the shuffle staging buffers and crossbar at the die's
+  centre, and the divider and reset synchronizers by the clock pin.
+- Partition pins face the spine: in R0 the load-store port is at the north
+  end of the east edge, and the op, constant, shuffle, release, clock, reset
+  and scan pins are in its middle. The shuffle pins of all four partitions
+  are then close to the crossbar.
+- Inside the partition (R0) the four banks form a 2 x 2 group at the west
+  edge with their pins facing east. The collectors and arbiters lie between
+  the banks and the lanes, and the lanes and port registers along the spine
+  edge. Each bank's pin edge keeps room for its hold buffers.
+- The south partitions' load-store wiring runs north through the spine on
+  M5 and M7, buffered in the spine.
+
+Layers and power
+----------------
+
+The partition routes signals on M1 to M6 and has its power pins on M6, with
+M5 and M6 straps over the banks tied to their M4 pins. The top routes
+signals on M1 to M7, and M7 may cross the partitions. Power is an M8 and M9
+mesh over the die, with the block pins on M9, joined to the partitions' M6
+pins through M7.
+
+The static IR drop is limited to 3% per rail in all. The drops of the two
+levels add, so we give 1.0% to the inside of the partition and 2.0% to the
+top's mesh, each 256x64 macro taken at 1.2 mW.
+
+Budgets
+-------
+
+The top's port budgets are the specification's: op inputs 0.61 ns,
+load-store inputs 0.5 ns and outputs 0.445 ns, fill inputs 0.39 ns, and
+AXI4-Lite inputs and outputs 1.1 ns against ``axi_clk``, with minimum delays
+of 0. The link-up levels fall under the load-store budgets. The op-group
+outputs, ``fill_ready`` and ``clkdiv_phase`` are register outputs through a
+port buffer and get 0.445 ns against ``core_clk``, like the load-store
+outputs.
+
+The partition has one set of port budgets, valid in all four placements and
+orientations: maximum delays from the slowest placement and minimum delays
+from the fastest, since the south partitions' load-store and op wires are
+about 150 um longer than the north ones'.
