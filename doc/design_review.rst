@@ -131,6 +131,15 @@ First review
        cells and 54% utilization set the floorplan, and synthesis counts are
        reported against them.
      - synthesis counts in runs/
+   * - O6
+     - Found in simulation after the plan was fixed: with per-beat
+       round-robin, two collectors whose sources share a bank alternate
+       grants, both dispatch late, and two collectors reach 222 instructions
+       per 1000 cycles with a saturated front end.
+     - serious
+     - A collector granted the first beat of a source keeps first place on
+       that bank until the fourth beat; writes take one beat per grant.
+     - ``test=workload`` at ``COLLECTORS`` = 2
 
 Second review
 -------------

@@ -269,7 +269,9 @@ levels high.
 Link-up. ``ls{p}_up`` is low while the partition is in reset and rises in the
 first cycle after its reset. The link is up while both levels are high. When
 the partition sees the link come up, it grants one return credit per cycle
-until every free entry is granted. A side that sees the other side's level
+until every free entry is granted. Either side counts a credit pulse only
+at an edge where it samples both levels high, and sends one only in a cycle
+where it sees both high. A side that sees the other side's level
 low takes its credits for zero, drops every request or return that it holds
 for the other side, and never sends them later. The neighbor must do so too:
 after ``ls{p}_up`` has been low, it returns nothing for a request that it
@@ -278,23 +280,28 @@ received before.
 A return beat is taken when ``ls{p}_in_valid`` and ``ls{p}_peer_up`` are high
 at the same edge and its tag matches a beat not yet returned of an
 outstanding load of that partition. A beat that matches nothing, or that
-comes without a credit, is dropped and sets ``ls_stray[p]``. Each partition
-keeps up to eight loads outstanding; a further LD waits.
+comes without a credit, is dropped and sets ``ls_stray[p]``. A beat sampled
+while ``ls{p}_peer_up`` is low is ignored and sets no fault. A load is
+outstanding from its first request beat until its fourth return beat has
+been taken. Each partition keeps up to eight loads outstanding; a further LD
+waits.
 
 Loss of the link
 ~~~~~~~~~~~~~~~~
 
 When partition p sees ``ls{p}_peer_up`` fall:
 
-- the unsent beats of a started LD or ST are cancelled;
+- the unsent beats of a started LD or ST (one whose first request beat has
+  left) are cancelled;
 - every outstanding LD, whether its request was complete or not, is lost;
 - after the return beats already in the return queue are written, each lost
   load releases its ``rd``, whose contents are then undefined;
-- a lost ST releases its ``rb`` at once;
+- a lost ST releases its ``rb`` at once, unless it was released already
+  because ``rb`` had been read;
 - ``ls_lost[p]`` is set once for the event when any load or store was lost.
 
 An LD or ST that has sent no beat waits until the link is up again and then
-runs normally.
+runs normally, reading its sources again from beat 0.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~
@@ -462,7 +469,9 @@ test that samples ``op_valid`` and ``op_ready`` high at edge A, and first
 samples ``op_rel{p}_valid`` high with the op's tag at edge S, measures a
 shuffle latency of S - A - 9: six ingress stages, two release stages and the
 sampling edge. The latency of a shuffle is the largest of its four
-partitions'.
+partitions'. The ingress count holds only when the op does not wait in a
+queue, so the figure is measured on a stream offered at the rate the banks
+sustain, one SHFL every four cycles.
 
 Partition ports (spb_part)
 --------------------------
@@ -501,7 +510,8 @@ ls_up             out    1
 ls_peer_up        in     1
 fault_lost        out    1      one-cycle pulse: loads or stores lost
 fault_stray       out    1      one-cycle pulse: a return beat dropped
-evt_bank_wait     out    1      a bank request waited this cycle
+evt_bank_wait     out    1      register: a bank request waited in the
+                                previous cycle
 ================  =====  =====  ============================================
 
 The top sends an op only when all four ``op_ready`` are high, and it sends

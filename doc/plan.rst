@@ -35,8 +35,22 @@ holds 1,024 constants of 32 bits, which is two banks.
 
 The number of operand collectors per partition, ``COLLECTORS`` in
 ``spb_part_pkg``, moves the size most. Each collector holds three sources of
-four 64-bit beats, 768 flip-flops, plus its control. It is set to 4 and may
-lie between 2 and 6.
+four 64-bit beats, 768 flip-flops, plus its control. It was planned at 4
+and may lie between 2 and 6. The first synthesis (flow/common/synth.tcl, SS
+corner) gave these partition sizes:
+
+==========  ======  =====
+COLLECTORS  cells   flops
+==========  ======  =====
+2           38,706  6,421
+4           45,503  8,225
+6           52,432  10,037
+==========  ======  =====
+
+Each collector costs about 3,400 cells and the two FMA lanes about 15,500.
+Two collectors come nearest to the planned 26,000 cells, so ``COLLECTORS``
+is 2; the partition is still about 50% over the plan's estimate, and the
+floorplan is sized from the synthesized count, not from the estimate.
 
 Throughput
 ----------
@@ -52,6 +66,15 @@ A+6 to A+9. Beat b is dispatched to the FMA lanes as soon as beat b of all
 three sources is present, so a collector is free about seven cycles after it
 was filled. Two collectors then keep one instruction every four cycles when
 nothing waits, and the other two absorb bank conflicts and load-store waits.
+
+Each bank arbiter is round-robin over the collectors and the writeback, with
+one change found in simulation: a collector that has been granted the first
+beat of a source keeps first place on that bank until the source's fourth
+beat is granted. Per-beat round-robin interleaves two collectors' beats on a
+shared bank, delays both collectors' dispatch and gave 222 instructions per
+1000 cycles at two collectors with a saturated front end. Writes get one
+beat per grant. The arbiter still never leaves a bank idle while a request
+for it waits.
 
 SHFL, LD and ST leave the partition through one register each, so only the
 oldest such collector may read, and it reads its register's beats in order.
