@@ -1,0 +1,41 @@
+set design spb_part
+
+# SYNTHESIS
+set clock_period_ps 1111
+set synth_flavours {L R}
+set synth_blackboxes {}
+
+# Every module keeps its boundary. The FMA lanes map faster as separate
+# multiplier, tree and adder modules than flattened, and the timing reports
+# then name the unit of each path.
+set keep_hierarchy_min_cost 0
+
+# The multiplier pads the CSA tree's rows with zeros. Flattened into the
+# multiplier, the tree loses the gates on those constant columns.
+set synth_flatten {spb_fma_csa_tree}
+
+# FLOOR PLAN
+# Placement repair adds about as many cells as it removes synthesis
+# buffers, so the core is sized for the planned 54% on the scan netlist.
+set target_utilization 0.54
+set core_aspect 0.774
+set core_margin 1.08
+set macro_halo 2.0
+set bank_channel 18.0
+set hold_strip 4.0
+set pin_layers {M4 M6}
+
+# SCAN
+set scan_chains 4
+set scan_column 4.0
+
+# PLACEMENT
+# SLVT stays out until the clock tree, where it is spent against the 28%
+# limit.
+set place_density 0.62
+set place_dont_use {*_ASAP7_75t_SL}
+
+# ROUTING
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set routing_adjustment 0.25
