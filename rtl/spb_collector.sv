@@ -268,14 +268,18 @@ module spb_collector
   end
 
   // DISPATCH
+  // The beat is held twice. The one-hot operand_beat drives only the
+  // operand select, whose 768 loads would otherwise put a long buffer tree
+  // in front of dispatch_ready and the writeback reservation.
   logic [1:0]         dispatch_beat;
+  logic [BEATS-1:0]   operand_beat;   // one-hot copy of dispatch_beat
   logic [SOURCES-1:0] beat_present;
 
   for (genvar s = 0; s < SOURCES; s++) begin : gen_operand
     logic [BEATS-1:0][63:0] term;
 
     for (genvar b = 0; b < BEATS; b++) begin : gen_beat
-      assign term[b] = {64{dispatch_beat == 2'(b)}} & stored[s][b];
+      assign term[b] = {64{operand_beat[b]}} & stored[s][b];
     end
 
     assign beat_present[s] = present[s][dispatch_beat];
@@ -307,6 +311,14 @@ module spb_collector
     end else begin
       present <= present | capture;
       dispatch_beat <= dispatch_beat + 2'(dispatch_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      operand_beat <= BEATS'(1);
+    end else if (dispatch_take) begin
+      operand_beat <= {operand_beat[BEATS-2:0], operand_beat[BEATS-1]};
     end
   end
 

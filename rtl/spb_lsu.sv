@@ -4,6 +4,7 @@ module spb_lsu
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   core_rst_n,   // reset port, one edge ahead of rst_n
   input  logic                   scan_en,
 
   // PORT
@@ -15,6 +16,7 @@ module spb_lsu
   input  logic [9:0]             ls_in_tag,
   input  logic [63:0]            ls_in_data,
   output logic                   ls_in_credit,
+  output logic                   ls_up,
   input  logic                   ls_peer_up,
   output logic                   fault_lost,
   output logic                   fault_stray,
@@ -76,6 +78,17 @@ module spb_lsu
   end
 
   assign link_down = !peer_up;
+
+  // PORT LEVELS
+  // The port outputs have their own link-up registers, which also take the
+  // reset port. They fall in the first cycle of reset with no gate on the
+  // partition's reset net, whose tree reaches every unit.
+  logic port_up;   // peer_up while the partition is out of reset
+
+  always_ff @(posedge clk) begin
+    ls_up <= core_rst_n;
+    port_up <= core_rst_n && rst_n && ls_peer_up;
+  end
 
   // REQUEST CREDITS
   // A credit is spent when the source beat is read, three cycles before the
@@ -149,7 +162,7 @@ module spb_lsu
   end
 
   assign sent = request_valid && peer_up;
-  assign ls_out_valid = sent;
+  assign ls_out_valid = request_valid && port_up;
   assign ls_out_tag = request_tag;
   assign ls_out_data = request_data;
 
@@ -358,7 +371,7 @@ module spb_lsu
     end
   end
 
-  assign ls_in_credit = credit_pulse && peer_up;
+  assign ls_in_credit = credit_pulse && port_up;
 
   // STORES
   // A store is released when the last beat of rb is read. A store that has

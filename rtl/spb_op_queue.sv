@@ -4,6 +4,7 @@ module spb_op_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,   // reset port, one edge ahead of rst_n
   input  logic                  scan_en,
   input  logic                  op_valid,
   input  logic [63:0]           op_data,
@@ -93,7 +94,8 @@ module spb_op_queue
   // READY
   // Ready falls as soon as an op waits in the queue. The op then in the op
   // register and the one op that the top sends before it sees ready low
-  // fill the other two entries.
+  // fill the other two entries. Ready also takes the reset port, so that it
+  // falls in the first cycle of reset while staying a register output.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -110,7 +112,7 @@ module spb_op_queue
         read_select <= {read_select[OP_QUEUE-2:0], read_select[OP_QUEUE-1]};
       end
       count <= count_next;
-      ready <= count_next == '0;
+      ready <= core_rst_n && count_next == '0;
     end
   end
 

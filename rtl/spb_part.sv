@@ -34,6 +34,9 @@ module spb_part
 );
 
   // RESET REGISTER
+  // Its tree reaches every unit. The handshake and link-up outputs come
+  // from their own port registers, which also take core_rst_n, so that they
+  // fall in the first cycle of reset without a gate on this net.
   logic rst_n;
 
   always_ff @(posedge core_clk) begin
@@ -44,7 +47,6 @@ module spb_part
   assign scan_out = '0;
 
   // OP QUEUE
-  logic                  ready;
   logic [COLLECTORS-1:0] allocate;
   part_op_t              allocate_op;
   logic [COLLECTORS-1:0] busy;
@@ -52,11 +54,12 @@ module spb_part
   spb_op_queue u_op_queue (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .op_valid    (op_valid),
     .op_data     (op_data),
     .op_const    (op_const),
-    .ready       (ready),
+    .ready       (op_ready),
     .busy        (busy),
     .allocate    (allocate),
     .allocate_op (allocate_op)
@@ -309,14 +312,13 @@ module spb_part
   );
 
   // SHUFFLE SOURCE
-  logic shuffle_out_valid;
-
   spb_part_shuffle u_shuffle (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .shf_credit    (shf_credit),
-    .shf_out_valid (shuffle_out_valid),
+    .shf_out_valid (shf_out_valid),
     .shf_out_data  (shf_out_data),
     .block_free    (block_free),
     .may_start     (shuffle_may_start),
@@ -327,21 +329,20 @@ module spb_part
   );
 
   // LOAD-STORE UNIT
-  logic port_out_valid;
-  logic port_in_credit;
-
   spb_lsu u_lsu (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
-    .ls_out_valid      (port_out_valid),
+    .ls_out_valid      (ls_out_valid),
     .ls_out_tag        (ls_out_tag),
     .ls_out_data       (ls_out_data),
     .ls_out_credit     (ls_out_credit),
     .ls_in_valid       (ls_in_valid),
     .ls_in_tag         (ls_in_tag),
     .ls_in_data        (ls_in_data),
-    .ls_in_credit      (port_in_credit),
+    .ls_in_credit      (ls_in_credit),
+    .ls_up             (ls_up),
     .ls_peer_up        (ls_peer_up),
     .fault_lost        (fault_lost),
     .fault_stray       (fault_stray),
@@ -362,27 +363,16 @@ module spb_part
   );
 
   // RELEASES
-  logic release_valid;
-
   spb_release_queue u_release (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .set       (release_set),
-    .set_tag   (release_tag),
-    .full      (release_full),
-    .rel_valid (release_valid),
-    .rel_tag   (rel_tag)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .set        (release_set),
+    .set_tag    (release_tag),
+    .full       (release_full),
+    .rel_valid  (rel_valid),
+    .rel_tag    (rel_tag)
   );
-
-  // OUTPUTS IN RESET
-  // The handshake outputs fall in the first cycle of reset, before the
-  // registers behind them clear.
-  assign op_ready = ready && rst_n;
-  assign rel_valid = release_valid && rst_n;
-  assign shf_out_valid = shuffle_out_valid && rst_n;
-  assign ls_out_valid = port_out_valid && rst_n;
-  assign ls_in_credit = port_in_credit && rst_n;
-  assign ls_up = rst_n;
 
 endmodule

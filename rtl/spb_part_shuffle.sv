@@ -4,6 +4,7 @@ module spb_part_shuffle
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   core_rst_n,   // reset port, one edge ahead of rst_n
   input  logic                   scan_en,
 
   // PORT
@@ -42,6 +43,8 @@ module spb_part_shuffle
   // READ PIPELINE
   // Granted in cycle g, the bank takes the read at g+1, the bank read-data
   // register holds it in cycle g+2 and the shuffle-out register in g+3.
+  // The port valid also takes the reset port, so that it falls in the first
+  // cycle of reset with no gate after the register.
   logic             read_bank_valid;
   logic [BANKS-1:0] read_bank;
   logic             data_valid;
@@ -57,7 +60,7 @@ module spb_part_shuffle
     end else begin
       read_bank_valid <= read;
       data_valid <= read_bank_valid;
-      shf_out_valid <= data_valid;
+      shf_out_valid <= core_rst_n && data_valid;
     end
   end
 

@@ -4,6 +4,7 @@ module spb_release_queue
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                core_rst_n,   // reset port, one edge ahead of rst_n
   input  logic                                scan_en,
   input  logic [RELEASE_SOURCES-1:0]          set,
   input  logic [RELEASE_SOURCES-1:0][7:0]     set_tag,
@@ -61,6 +62,8 @@ module spb_release_queue
   assign full = held;
 
   // RELEASE REGISTER
+  // The valid also takes the reset port, so that it falls in the first
+  // cycle of reset with no gate after the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
@@ -71,7 +74,7 @@ module spb_release_queue
       if (|held) begin
         first <= {pick[RELEASE_SOURCES-2:0], pick[RELEASE_SOURCES-1]};
       end
-      rel_valid <= |held;
+      rel_valid <= core_rst_n && |held;
     end
   end
 
