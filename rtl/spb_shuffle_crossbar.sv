@@ -1,0 +1,55 @@
+// Crossbar from the staging buffer being read to the output register.
+module spb_shuffle_crossbar (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic [2:0][1023:0] buffer_data,
+  input  logic [2:0]    read_buffer,    // one-hot
+  input  logic [7:0][31:0]   select,     // one-hot source thread per lane
+  input  logic          drive,
+  output logic          out_valid,
+  output logic [255:0]  out_data        // lane l in bits 32l+31:32l
+);
+
+  logic [1023:0] picked;
+  logic [255:0]  lane_data;
+  logic          out_clock;
+
+  // BUFFER PICK
+  always_comb begin
+    picked = '0;
+    for (int buffer = 0; buffer < 3; buffer++) begin
+      picked = picked | (buffer_data[buffer] & {1024{read_buffer[buffer]}});
+    end
+  end
+
+  // LANE SELECT
+  // Each output bit is an AND-OR over 32 sources with a registered one-hot
+  // select, so the cycle holds no decode.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    always_comb begin
+      lane_data[32*lane +: 32] = '0;
+      for (int source = 0; source < 32; source++) begin
+        lane_data[32*lane +: 32] = lane_data[32*lane +: 32]
+                                 | (picked[32*source +: 32] & {32{select[lane][source]}});
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    out_valid <= rst_n & drive;
+  end
+
+  spb_icg u_out_gate (
+    .clk       (clk),
+    .enable    (drive),
+    .scan_en   (scan_en),
+    .gated_clk (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= lane_data;
+  end
+
+endmodule
