@@ -1,0 +1,69 @@
+# PROJECT CHECKS
+# Both simulate in Icarus with the kit's cell models, read from FLOW_HOME at
+# run time.
+
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_SEQUENTIAL := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# X PROPAGATION
+# XPROP_RTL points the check at another copy of the RTL directory.
+XPROP_RTL ?= rtl
+XPROP_DIR := build/checks/xprop
+
+.PHONY: check-xprop
+
+check-xprop:
+	@rm -rf $(XPROP_DIR)
+	@mkdir -p $(XPROP_DIR)
+	iverilog -g2012 -o $(XPROP_DIR)/spb_xprop.vvp -s spb_xprop_tb \
+	  $(patsubst rtl/%,$(XPROP_RTL)/%,$(call design_files,spb)) tb/models/fakeram_256x64.v \
+	  tests/spb_xprop_tb.sv -l $(KIT_SEQUENTIAL) > $(XPROP_DIR)/build.log 2>&1 \
+	  || { grep -v 'sorry:' $(XPROP_DIR)/build.log | head -30; exit 1; }
+	timeout 600 vvp -n $(XPROP_DIR)/spb_xprop.vvp > $(XPROP_DIR)/sim.log 2>&1 \
+	  || { tail -20 $(XPROP_DIR)/sim.log; exit 1; }
+	@grep -E '^(XPROP|[0-9]+ )' $(XPROP_DIR)/sim.log
+	@grep -qx 'XPROP PASS' $(XPROP_DIR)/sim.log && ! grep -q 'XPROP FAIL' $(XPROP_DIR)/sim.log
+
+# SCAN SHIFT
+# check-scan-BLOCK shifts through every chain of BLOCK's netlist, written from
+# a copy of its final database, or of the placed one until the flow has
+# finished. SCAN_DB and SCAN_CHAINS name other files.
+#
+# The kit's models have no delays, so a flop behind a deeper branch of the
+# clock tree could take its neighbour's new value. The run-time copies delay
+# every flop and latch output by 10 ps, longer than any clock path, which has
+# none. Cells of the L and SL flavours are the R models under their names.
+SCAN_BLOCKS := spb_part spb
+SCAN_DIR = build/checks/scan/$(BLOCK)
+SCAN_DB = $(firstword $(wildcard build/$(BLOCK)/final/$(BLOCK).odb) build/$(BLOCK)/placed.odb)
+SCAN_CHAINS = build/$(BLOCK)/scan_chains.txt
+SCAN_MACROS_spb = build/spb_part/final/spb_part.v
+
+.PHONY: $(addprefix check-scan-,$(SCAN_BLOCKS))
+
+$(addprefix check-scan-,$(SCAN_BLOCKS)): BLOCK = $(patsubst check-scan-%,%,$@)
+
+$(addprefix check-scan-,$(SCAN_BLOCKS)):
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/cells
+	cp $(SCAN_DB) $(SCAN_DIR)/$(BLOCK).odb
+	cp $(SCAN_CHAINS) $(SCAN_DIR)/chains.txt
+	env SCAN_DIR=$(SCAN_DIR) BLOCK=$(BLOCK) openroad -no_init -exit tests/scan_netlist.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	@for flavour in R L SL; do \
+	  for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	        -e 's/^\(\s*buf\) (\(QN\?\), \(int_fwire_IQN\?\));/\1 #0.01 (\2, \3);/' \
+	        $$file > $(SCAN_DIR)/cells/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	@test $$(grep -c 'buf #0.01 (QN, int_fwire_IQN)' $(SCAN_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_R.v) -gt 0
+	chains=$$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' $(SCAN_DIR)/$(BLOCK).v); \
+	iverilog -g2012 -o $(SCAN_DIR)/scan.vvp -s scan_shift_tb -DBLOCK=$(BLOCK) -DCHAINS=$$((chains + 1)) \
+	  tests/scan_shift_tb.sv $(SCAN_DIR)/$(BLOCK).v $(SCAN_MACROS_$(BLOCK)) tb/models/fakeram_256x64.v \
+	  $$(printf -- '-l %s ' $(SCAN_DIR)/cells/*.v) > $(SCAN_DIR)/build.log 2>&1 \
+	  || { grep -v 'sorry:' $(SCAN_DIR)/build.log | head -30; exit 1; }
+	timeout 1800 vvp -n $(SCAN_DIR)/scan.vvp $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_DIR)/chains.txt) \
+	  > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	@grep -E '^(SCAN|chain)' $(SCAN_DIR)/sim.log
+	@grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/sim.log
