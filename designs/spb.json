@@ -72,7 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=fma",
+      "+test=shuffle",
+      "+test=ldst",
+      "+test=const",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=workload",
+      "+test=drift",
+      "+test=linkloss"
     ]
   },
   "spec": "doc/interface.rst",

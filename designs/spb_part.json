@@ -28,8 +28,18 @@
     "rtl/spb_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "spb_tb",
     "files": [
@@ -50,16 +60,43 @@
       "tb/spb_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=fma",
+      "+test=shuffle",
+      "+test=ldst",
+      "+test=const",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=workload",
+      "+test=drift",
+      "+test=linkloss"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/spb_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spb_part/setup.tcl", "sdc": ["constraints/spb_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/spb_part/setup.tcl",
+    "sdc": [
+      "constraints/spb_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -266,8 +266,8 @@ request credit for each free entry of its request buffer, which holds at
 most 15 beats. A side never holds credits while it does not see both link
 levels high.
 
-Link-up. ``ls{p}_up`` is low while the partition is in reset and rises in the
-first cycle after its reset. The link is up while both levels are high. When
+Link-up. ``ls{p}_up`` is low while the partition is in reset and rises at the
+first edge after its reset ends. The link is up while both levels are high. When
 the partition sees the link come up, it grants one return credit per cycle
 until every free entry is granted. Either side counts a credit pulse only
 at an edge where it samples both levels high, and sends one only in a cycle
@@ -350,18 +350,20 @@ offset   name             kind  reset    function
 0x004    CTRL             RW    0x7      bit 0 op_enable, bit 1 fill_enable,
                                          bit 2 count_enable; bits 31:3 read 0
 0x008    FAULT            W1C   0        fault status, see below
-0x010    CYCLE_COUNT      RC    0        core cycles with count_enable set
-0x014    OP_COUNT         RC    0        ops accepted at the op port
-0x018    FMA_COUNT        RC    0        FFMA, FMUL and FADD issued
-0x01C    SHFL_COUNT       RC    0        SHFL issued
-0x020    LDST_COUNT       RC    0        LD and ST issued
-0x024    FILL_COUNT       RC    0        fills accepted
-0x030    BANK_WAIT0..3    RC    0        at 0x030 + 4p: cycles in which
+0x010    CYCLE_COUNT      WC    0        core cycles with count_enable set
+0x014    OP_COUNT         WC    0        ops accepted at the op port
+0x018    FMA_COUNT        WC    0        FFMA, FMUL and FADD issued
+0x01C    SHFL_COUNT       WC    0        SHFL issued
+0x020    LDST_COUNT       WC    0        LD and ST issued
+0x024    FILL_COUNT       WC    0        fills accepted
+0x030    BANK_WAIT0..3    WC    0        at 0x030 + 4p: cycles in which
                                          partition p had a bank request wait
 =======  ===============  ====  =======  ======================================
 
-Writes honour ``axi_wstrb`` byte by byte for CTRL and FAULT. A write with any
-strobe to a counter (kind RC) clears it. Counters are 32 bits, count only
+Kinds: RO read-only (writes are ignored and answered OKAY), RW read-write,
+W1C write one to clear, WC cleared by any write. Reads never change a
+register. Writes honour ``axi_wstrb`` byte by byte for CTRL and FAULT. A
+write with any strobe to a counter clears it. Counters are 32 bits, count only
 while ``CTRL.count_enable`` is 1 and wrap. "Issued" means sent from the top
 to the partitions. A read or write of any other offset in 0x000 to 0xFFF
 returns SLVERR, reads 0 and changes nothing.
