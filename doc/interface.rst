@@ -395,7 +395,8 @@ core period. ``clkdiv_phase`` is a register output that is high in exactly
 the core cycles that end with a rising edge of ``axi_clk``. The divider is
 stopped and cleared only while both resets are asserted (see `Resets`_), so
 ``axi_clk`` keeps running, and keeps its phase, through a reset of either
-domain alone. In shift mode ``scan_en`` opens the gate and ``axi_clk``
+domain alone. While the divider is stopped, ``axi_clk`` does not toggle and
+``clkdiv_phase`` is low. In shift mode ``scan_en`` opens the gate and ``axi_clk``
 follows ``core_clk``.
 
 Resets

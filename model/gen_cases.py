@@ -1,5 +1,6 @@
 """Write the FMA and shuffle vector files that the testbench reads with $readmemh."""
 
+import argparse
 import random
 import struct
 from pathlib import Path
@@ -394,9 +395,12 @@ def shuffle_text():
 # OUTPUT
 
 def main():
-    CASES_DIRECTORY.mkdir(parents=True, exist_ok=True)
-    (CASES_DIRECTORY / "fma_vectors.hex").write_text(fma_text())
-    (CASES_DIRECTORY / "shuffle_cases.hex").write_text(shuffle_text())
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY, help="folder for the vector files")
+    folder = parser.parse_args().out
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "fma_vectors.hex").write_text(fma_text())
+    (folder / "shuffle_cases.hex").write_text(shuffle_text())
 
 
 if __name__ == "__main__":

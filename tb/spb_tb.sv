@@ -2089,7 +2089,7 @@ module spb_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     int          perform_edge, read_edge, expected;
-    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h810, 12'h044, 12'h830, 12'h800, 12'hFFC};
 
     // reset values
     expect_register(ADDR_ID, ID_VALUE, "ID");
@@ -2394,6 +2394,19 @@ module spb_tb;
       axi_background = 1'b0;
       drain(4000);
     end
+
+    // long overlap: the divider stops once the AXI block is in reset
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(16);
+    repeat (16) begin
+      @(cycle_done);
+      if (clkdiv_phase) error("clkdiv_phase toggles with both resets held");
+    end
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    while (top_reset || part_reset || axi_reset) @(cycle_done);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a long reset of both");
     check_return_credits("after both resets");
   endtask
 
