@@ -186,7 +186,8 @@ clkdiv_phase      out    1      high in the core cycle that ends with a
 ================  =====  =====  ============================================
 
 Chains 4p to 4p+3 run through ``u_part{p}`` and chains 16 to 19 through the
-top's own logic. ``scan_out`` is 0 in functional mode.
+top's own logic. In functional mode ``scan_out`` follows the last flop of
+each chain and carries no meaning.
 
 Op group
 ~~~~~~~~

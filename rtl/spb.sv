@@ -1,4 +1,4 @@
-// Lilongwe-SPB shading slice: four partitions around the shared top logic.
+// Top level of the Lilongwe-SPB shading slice with its four partitions.
 module spb (
   // CLOCK, RESET AND SCAN
   input  logic        core_clk,
@@ -94,7 +94,6 @@ module spb (
 );
 
   logic         core_rst_n_int;
-  logic [3:0]   part_rst_n;
   logic         axi_rst_n_int;
   logic         divider_stop;
   logic         axi_clk;
@@ -140,7 +139,6 @@ module spb (
     .core_rst_n     (core_rst_n),
     .axi_rst_n      (axi_rst_n),
     .core_rst_n_int (core_rst_n_int),
-    .part_rst_n     (part_rst_n),
     .axi_rst_n_int  (axi_rst_n_int),
     .divider_stop   (divider_stop)
   );
@@ -235,11 +233,13 @@ module spb (
   assign op_rel3_tag   = rel_tag[31:24];
 
   // PARTITIONS
-  // The load-store ports pass straight through to the north edge.
+  // Each partition registers core_rst_n_int once more, so it enters reset
+  // one edge after the top. The load-store ports pass straight through to
+  // the north edge.
 
   spb_part u_part0 (
     .core_clk      (core_clk),
-    .core_rst_n    (part_rst_n[0]),
+    .core_rst_n    (core_rst_n_int),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
@@ -271,7 +271,7 @@ module spb (
 
   spb_part u_part1 (
     .core_clk      (core_clk),
-    .core_rst_n    (part_rst_n[1]),
+    .core_rst_n    (core_rst_n_int),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4]),
@@ -303,7 +303,7 @@ module spb (
 
   spb_part u_part2 (
     .core_clk      (core_clk),
-    .core_rst_n    (part_rst_n[2]),
+    .core_rst_n    (core_rst_n_int),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8]),
@@ -335,7 +335,7 @@ module spb (
 
   spb_part u_part3 (
     .core_clk      (core_clk),
-    .core_rst_n    (part_rst_n[3]),
+    .core_rst_n    (core_rst_n_int),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12]),

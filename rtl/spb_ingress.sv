@@ -1,6 +1,5 @@
 // Op ingress, constant read stage, skid buffer and fan-out to the partitions.
-module spb_ingress
-(
+module spb_ingress (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -41,35 +40,35 @@ module spb_ingress
   localparam int CARRIED = 44;
   localparam int ENTRY   = CARRIED + 32;
 
-  logic                ready_q;
-  logic                accept;
-  logic                ingress_valid;
-  logic [63:10]        ingress_op;
-  logic                ingress_clock;
-  logic [3:0]          ingress_opcode;
-  logic                known_opcode;
-  logic                read_valid;
-  logic                read_valid_next;
-  logic [CARRIED-1:0]  read_op;
-  logic                read_clock;
+  logic                  ready_q;
+  logic                  accept;
+  logic                  ingress_valid;
+  logic [63:10]          ingress_op;
+  logic                  ingress_clock;
+  logic [3:0]            ingress_opcode;
+  logic                  known_opcode;
+  logic                  read_valid;
+  logic                  read_valid_next;
+  logic [CARRIED-1:0]    read_op;
+  logic                  read_clock;
   logic [2:0][ENTRY-1:0] skid_entry;
-  logic [2:0]          skid_clock;
-  logic [1:0]          skid_write_ptr;
-  logic [1:0]          skid_read_ptr;
-  logic [1:0]          skid_count;
-  logic [1:0]          skid_count_next;
-  logic                skid_push;
-  logic                skid_pop;
-  logic                fanout_valid;
-  logic                fanout_valid_next;
-  logic [ENTRY-1:0]    fanout_entry;
-  logic                fanout_clock;
-  logic [3:0]          fanout_opcode;
-  logic                fanout_shfl;
-  logic                issue;
-  logic [2:0]          held_next;
-  logic                room_after_accept;
-  logic                room_when_idle;
+  logic [2:0]            skid_clock;
+  logic [1:0]            skid_write_ptr;
+  logic [1:0]            skid_read_ptr;
+  logic [1:0]            skid_count;
+  logic [1:0]            skid_count_next;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic                  fanout_valid;
+  logic                  fanout_valid_next;
+  logic [ENTRY-1:0]      fanout_entry;
+  logic                  fanout_clock;
+  logic [3:0]            fanout_opcode;
+  logic                  fanout_shfl;
+  logic                  issue;
+  logic [2:0]            held_next;
+  logic                  room_after_accept;
+  logic                  room_when_idle;
 
   // OP HANDSHAKE
   assign op_ready = ready_q & rst_n;

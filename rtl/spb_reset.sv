@@ -4,8 +4,7 @@ module spb_reset (
   input  logic       axi_clk,
   input  logic       core_rst_n,
   input  logic       axi_rst_n,
-  output logic       core_rst_n_int,    // top core logic
-  output logic [3:0] part_rst_n,        // one edge behind core_rst_n_int
+  output logic       core_rst_n_int,    // top core logic and partitions
   output logic       axi_rst_n_int,     // AXI4-Lite block
   output logic       divider_stop
 );
@@ -19,10 +18,6 @@ module spb_reset (
     .d   (core_rst_n),
     .q   (core_rst_n_int)
   );
-
-  always_ff @(posedge core_clk) begin
-    part_rst_n <= {4{core_rst_n_int}};
-  end
 
   // AXI DOMAIN
   spb_sync u_axi_sync (

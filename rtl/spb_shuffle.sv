@@ -18,16 +18,17 @@ module spb_shuffle (
 );
 
   logic [2:0][1023:0] buffer_data;
-  logic [2:0]    full;
-  logic [2:0]    read_buffer;          // one-hot, next buffer to drive
-  logic [1:0]    out_beat;             // next beat to drive
-  logic [1:0]    beat_next;
-  logic          drive;
-  logic          last;
-  logic [12:0]   head_entry;
-  logic [12:0]   following_entry;
+  logic [2:0]         full;
+  logic [2:0][15:0]   slot_valid;
+  logic [2:0]         read_buffer;     // one-hot, next buffer to drive
+  logic [1:0]         out_beat;        // next beat to drive
+  logic [1:0]         beat_next;
+  logic               drive;
+  logic               last;
+  logic [12:0]        table_entry;
+  logic [12:0]        following_entry;
   logic [7:0][31:0]   select;
-  logic          credit_q;
+  logic               credit_q;
 
   // SEQUENCE
   // A buffer is driven from the cycle after it fills, one beat per cycle,
@@ -61,6 +62,7 @@ module spb_shuffle (
     .beat_data      (shf_out_data),
     .release_buffer (read_buffer & {3{last}}),
     .full           (full),
+    .slot_valid     (slot_valid),
     .buffer_data    (buffer_data)
   );
 
@@ -72,8 +74,9 @@ module spb_shuffle (
     .push            (mode_push),
     .push_entry      (mode_entry),
     .pop             (last),
+    .pop_next        (beat_next == 2'd3),
     .full            (mode_full),
-    .head_entry      (head_entry),
+    .table_entry     (table_entry),
     .following_entry (following_entry)
   );
 
@@ -83,7 +86,7 @@ module spb_shuffle (
       .LANE (lane)
     ) u_select (
       .clk             (clk),
-      .head_entry      (head_entry),
+      .table_entry     (table_entry),
       .following_entry (following_entry),
       .beat_next       (beat_next),
       .last            (last),
@@ -98,6 +101,7 @@ module spb_shuffle (
     .scan_en     (scan_en),
     .buffer_data (buffer_data),
     .read_buffer (read_buffer),
+    .slot_valid  (slot_valid),
     .select      (select),
     .drive       (drive),
     .out_valid   (shf_in_valid),

@@ -1,26 +1,32 @@
 // Crossbar from the staging buffer being read to the output register.
 module spb_shuffle_crossbar (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [2:0][1023:0] buffer_data,
-  input  logic [2:0]    read_buffer,    // one-hot
-  input  logic [7:0][31:0]   select,     // one-hot source thread per lane
-  input  logic          drive,
-  output logic          out_valid,
-  output logic [255:0]  out_data        // lane l in bits 32l+31:32l
+  input  logic [2:0]         read_buffer, // one-hot
+  input  logic [2:0][15:0]   slot_valid,  // bit 4*beat + partition
+  input  logic [7:0][31:0]   select,      // one-hot source thread per lane
+  input  logic               drive,
+  output logic               out_valid,
+  output logic [255:0]       out_data     // lane l in bits 32l+31:32l
 );
 
-  logic [1023:0] picked;
-  logic [255:0]  lane_data;
-  logic          out_clock;
+  logic [2:0][15:0] slot_pick;
+  logic [1023:0]    picked;
+  logic [255:0]     lane_data;
+  logic             out_clock;
 
   // BUFFER PICK
-  always_comb begin
-    picked = '0;
-    for (int buffer = 0; buffer < 3; buffer++) begin
-      picked = picked | (buffer_data[buffer] & {1024{read_buffer[buffer]}});
-    end
+  // Every slot of the buffer being driven is valid, so qualifying the pick
+  // with the slot's valid bit changes nothing. It splits the buffer select,
+  // which would otherwise drive 1024 mux inputs, into 48 slot enables.
+  assign slot_pick = slot_valid & {{16{read_buffer[2]}}, {16{read_buffer[1]}}, {16{read_buffer[0]}}};
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    assign picked[64*slot +: 64] = (buffer_data[0][64*slot +: 64] & {64{slot_pick[0][slot]}})
+                                 | (buffer_data[1][64*slot +: 64] & {64{slot_pick[1][slot]}})
+                                 | (buffer_data[2][64*slot +: 64] & {64{slot_pick[2][slot]}});
   end
 
   // LANE SELECT

@@ -6,9 +6,10 @@ module spb_shuffle_modes (
   input  logic        push,
   input  logic [12:0] push_entry,       // {shfl_mode, shfl_b, shfl_c}
   input  logic        pop,
+  input  logic        pop_next,         // the next edge pops
   output logic        full,
-  output logic [12:0] head_entry,       // head after this edge's pop
-  output logic [12:0] following_entry   // the entry behind it
+  output logic [12:0] table_entry,      // head as seen after the next edge
+  output logic [12:0] following_entry   // entry behind the head
 );
 
   localparam int DEPTH = 8;
@@ -51,11 +52,15 @@ module spb_shuffle_modes (
   end
 
   // HEAD
-  // An entry pushed at this edge is not seen here until the next cycle. A
-  // shuffle's data reaches the crossbar many cycles after its issue, and the
-  // lane selects reload every cycle, so they have caught up by then.
-  assign head_index      = read_ptr[2:0] + {2'd0, pop};
-  assign head_entry      = entry[head_index];
-  assign following_entry = entry[head_index + 3'd1];
+  // The lane tables load from table_entry at the next edge, so it already
+  // looks past the head when that edge pops. Both registers reload every
+  // cycle, so an entry pushed after its slot was read is picked up a cycle
+  // later, long before its shuffle's data arrives.
+  assign head_index = read_ptr[2:0] + {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    table_entry     <= entry[head_index + {2'd0, pop_next}];
+    following_entry <= entry[head_index + 3'd1];
+  end
 
 endmodule

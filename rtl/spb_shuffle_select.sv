@@ -3,8 +3,8 @@ module spb_shuffle_select #(
   parameter int LANE = 0
 ) (
   input  logic        clk,
-  input  logic [12:0] head_entry,       // queue head after this edge
-  input  logic [12:0] following_entry,  // the entry behind it
+  input  logic [12:0] table_entry,      // head as seen after this edge
+  input  logic [12:0] following_entry,  // entry behind the head
   input  logic [1:0]  beat_next,        // beat driven at the next edge
   input  logic        last,             // this edge drives beat 3 of the head
   output logic [31:0] select            // one-hot source thread
@@ -55,11 +55,12 @@ module spb_shuffle_select #(
   logic [4:0]      next_source;
 
   // SOURCE TABLE
-  // Reloaded every cycle, so an entry pushed late is picked up long before
-  // its staging buffer fills.
+  // The beat 0 source of the entry behind the head is used only at an edge
+  // that drives the head's last beat, and the one before it is at least
+  // four cycles earlier.
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < 4; beat++) begin
-      head_source[beat] <= source_of(head_entry, {beat[1:0], LANE[2:0]});
+      head_source[beat] <= source_of(table_entry, {beat[1:0], LANE[2:0]});
     end
     following_source <= source_of(following_entry, {2'd0, LANE[2:0]});
   end

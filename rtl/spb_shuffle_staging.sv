@@ -1,19 +1,20 @@
 // Three staging buffers of 32 threads, written beat by beat by the partitions.
 module spb_shuffle_staging (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
-  input  logic [3:0]    beat_valid,     // shf_out_valid of each partition
-  input  logic [255:0]  beat_data,      // partition p in bits 64p+63:64p
-  input  logic [2:0]    release_buffer, // driven out at this edge
-  output logic [2:0]    full,
-  output logic [2:0][1023:0] buffer_data // thread s in bits 32s+31:32s
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [3:0]         beat_valid,     // shf_out_valid of each partition
+  input  logic [255:0]       beat_data,      // partition p in bits 64p+63:64p
+  input  logic [2:0]         release_buffer, // driven out at this edge
+  output logic [2:0]         full,
+  output logic [2:0][15:0]   slot_valid,     // bit 4*beat + partition
+  output logic [2:0][1023:0] buffer_data     // thread s in bits 32s+31:32s
 );
 
   logic [3:0][1:0]  write_buffer;
   logic [3:0][1:0]  write_beat;
-  logic [2:0][15:0] slot_valid;         // bit 4*beat + partition
   logic [2:0][15:0] slot_write;
+  logic [2:0][15:0] slot_valid_next;
   logic [2:0][15:0] slot_clock;
 
   // WRITE POINTERS
@@ -34,19 +35,23 @@ module spb_shuffle_staging (
   end
 
   // VALID BITS
+  // The full flags are registered beside the valid bits, so the crossbar
+  // start decision does not wait on a 16-input AND.
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      slot_valid_next[index] = (slot_valid[index] & ~{16{release_buffer[index]}}) | slot_write[index];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
       if (!rst_n) begin
         slot_valid[index] <= 16'd0;
+        full[index]       <= 1'b0;
       end else begin
-        slot_valid[index] <= (slot_valid[index] & ~{16{release_buffer[index]}}) | slot_write[index];
+        slot_valid[index] <= slot_valid_next[index];
+        full[index]       <= &slot_valid_next[index];
       end
-    end
-  end
-
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      full[index] = &slot_valid[index];
     end
   end
 

@@ -39,3 +39,13 @@ estimate.
      - not run
      - 140.6 x 108.8 um core, 54.0%
      - part-place-1.rst
+   * - bench-1
+     - spb, spb_part
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 250 per kcycle, 13 cycles
+     - bench-1.rst

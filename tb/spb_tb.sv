@@ -1960,6 +1960,18 @@ module spb_tb;
     for (int i = 0; i < 12; i++) store(i % WARPS, 16 + i);
     drain(4000);
     check_return_credits("after held returns");
+
+    // a store held by credits keeps its data until its release
+    load(0, 5, small_values(-9, 9));
+    drain(2000);
+    for (int p = 0; p < PARTITIONS; p++) l1_credit_budget[p] = 0;
+    // three stores of eight beats use up every credit a neighbor can grant
+    for (int i = 0; i < 3; i++) store(1, 16 + i);
+    store(0, 5);
+    issue(make_fma(OP_FFMA, 0, 5, 0, 1, 2, 2'b00, 0, 1'b0, 1'b0));
+    wait_cycles(80);
+    for (int p = 0; p < PARTITIONS; p++) l1_credit_budget[p] = -1;
+    drain(3000);
   endtask
 
   // RUN: CONSTANTS
