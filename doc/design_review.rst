@@ -37,7 +37,11 @@ First review
      - serious
      - Three staging buffers used in turn, with a staging credit per
        partition returned when a buffer has been driven out.
-     - ``test=drift`` (one L1 holds its credits, three shuffles in flight)
+     - ``test=drift`` (one L1 holds its credits, three shuffles in flight).
+       With the three-entry partition op queue and lockstep fan-out a
+       partition can fall at most three shuffles behind, so the run passes
+       even with more staging credits; the bound is not exercised beyond
+       three.
    * - O3
      - SHFL r1 from r0 in even warps alternating with SHFL r0 from r1 in odd
        warps puts shuffle k's writes on the bank that shuffle k+3 reads; the
@@ -163,8 +167,9 @@ case was entered as a directed test and run on the design.
      - serious
      - Each ST releases ``{warp, rb}`` after its last source beat is read,
        and the front end may not write a source of an incomplete op.
-     - ``test=ldst`` (ST held by credits, FFMA to its data register issued
-       as soon as the rules allow; stored data is the old value)
+     - ``test=ldst`` (an ST queued behind three stores that use up the
+       neighbors' credits, then an FFMA to its data register as soon as the
+       rules allow; the stored data must be the old value)
    * - S2
      - After a core reset alone, the L1 returns a load issued before the
        reset into a register that new code has since written.
@@ -199,3 +204,84 @@ case was entered as a directed test and run on the design.
      - ``test=reset_core`` (reset pins changed between edges); the
        ``crossings`` check of the sign-off (the raw resets reach only
        synchronizer chains)
+
+Review of later changes
+-----------------------
+
+The changes made during implementation (the arbiter's hold, two
+collectors, edge-timed reset synchronizers and the divider's stop, the
+link rules, the combinational issue gate and the latency condition) were
+reviewed in the same way, from the requirements, the plan and the
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or status
+     - covered by
+   * - R1
+     - As the plan was written, the divider stops at the core edge after
+       the AXI synchronizer asserts, before any ``axi_clk`` edge samples
+       it, so CTRL keeps its old value through a long reset of both.
+     - moderate
+     - The RTL already stops the divider one ``axi_clk`` edge after the
+       AXI internal reset asserts; the plan's text was wrong and is
+       corrected.
+     - ``test=reset_both`` (CTRL read after every release order; divider
+       stopped in a long overlap)
+   * - R2
+     - "Sends only while it sees both levels high" needs a combinational
+       path from ``ls{p}_peer_up`` through the partition to its outputs,
+       which no budget covers.
+     - moderate
+     - "Sees" is defined as the level sampled at the previous edge, which
+       is what the partition does.
+     - ``test=linkloss``
+   * - R3
+     - A neighbor that lowers its own level without a reset may later
+       return an old load into a new load of the same register.
+     - moderate
+     - The rule now binds both sides after either level has been low.
+     - the bench's L1 model keeps the rule; open: no directed test of a
+       neighbor that breaks it
+   * - R4
+     - The arbiter's hold has no stated end when a source is cancelled on
+       link loss, and two collectors could each take a hold on one bank.
+     - minor
+     - Open: not yet checked against the RTL.
+     - none yet
+   * - R5
+     - The partition port table described ``op_valid`` as a register
+       output; it is the top's issue gate, combinational from the four
+       ``op_ready`` registers, and crosses two partition boundaries in a
+       cycle.
+     - moderate
+     - Port table corrected; the partition's ``op_valid`` and ``op_ready``
+       budgets share the cycle (constraints/spb_part_budgets.tcl).
+     - placed timing of the partition; flat timing not yet run
+   * - R6
+     - Text left from four collectors; with two, an LD waiting for credits
+       halves the arithmetic issue rate.
+     - minor
+     - Plan corrected, and the lower rate recorded as the accepted cost of
+       fewer collectors.
+     - ``test=workload`` (250 at two collectors)
+   * - R7
+     - At one SHFL every four cycles, a shuffle whose ``rd`` shares a bank
+       with ``ra`` of one of the next three shuffles waits at the bank.
+     - minor
+     - The measurement condition now excludes such streams; the workload's
+       stream (``rd`` in bank 1, ``ra`` in bank 0) meets it.
+     - ``test=workload``
+   * - R8
+     - The reset text did not say which internal reset governs the
+       load-store outputs, that an op in flight at a core reset may leave
+       its destination partly written, or what happens to a write at the
+       AXI reset edge.
+     - minor
+     - All three outcomes are now stated.
+     - ``test=reset_core``, ``test=reset_axi``

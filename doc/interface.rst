@@ -26,7 +26,8 @@ Register r of warp w is spread over the four partitions. In each partition
 its beat b lies in bank ``r mod 4`` at row ``{w, r[4:2], b}``. Each bank is a
 256x64 single-port SRAM, so a partition holds 8 warps of 32 registers.
 Register contents are undefined after power-up and keep their values through
-every reset.
+every reset, except that the destination of an op in flight at a core reset
+may be partly written and is then undefined.
 
 The constant store holds 1024 constants of 32 bits in two 256x64 SRAMs.
 Constant c lies in bank ``c[9]``, row ``c[8:1]``, bits 31:0 when ``c[0]`` is
@@ -270,13 +271,15 @@ levels high.
 Link-up. ``ls{p}_up`` is low while the partition is in reset and rises at the
 first edge after its reset ends. The link is up while both levels are high. When
 the partition sees the link come up, it grants one return credit per cycle
-until every free entry is granted. Either side counts a credit pulse only
-at an edge where it samples both levels high, and sends one only in a cycle
-where it sees both high. A side that sees the other side's level
-low takes its credits for zero, drops every request or return that it holds
-for the other side, and never sends them later. The neighbor must do so too:
-after ``ls{p}_up`` has been low, it returns nothing for a request that it
-received before.
+until every free entry is granted. A side "sees" a level as it sampled it at
+the previous edge. Either side counts a credit pulse only at an edge where it
+samples both levels high, and sends a beat or a credit only in a cycle after
+an edge at which it sampled both high. A side that sees the other side's
+level low takes its credits for zero, drops every request or return that it
+holds for the other side, and never sends them later. Once either level has
+been low, neither side sends anything for a request or a credit from before:
+the neighbor returns nothing for a request that it received before, whether
+it was its own level or the partition's that fell.
 
 A return beat is taken when ``ls{p}_in_valid`` and ``ls{p}_peer_up`` are high
 at the same edge and its tag matches a beat not yet returned of an
@@ -439,7 +442,11 @@ low: ``op_ready``, ``op_rel{p}_valid``, ``fill_ready``, ``ls{p}_out_valid``,
 ``ls{p}_in_credit`` and ``ls{p}_up`` for the core, and every AXI4-Lite ready
 and valid for the AXI domain. They fall in the first cycle of the domain's
 internal reset and no port accepts or answers a transfer while the logic
-behind it is in reset. After a core reset, the partitions hold no request
+behind it is in reset. For the core, ``op_ready``, ``op_rel{p}_valid`` and
+``fill_ready`` follow the top's internal reset (from edge E+1) and the
+``ls{p}_*`` outputs follow the partitions' (from edge E+2). An AXI4-Lite
+write performed at the ``axi_clk`` edge at which the AXI reset asserts takes
+effect, but gets no response. After a core reset, the partitions hold no request
 credits and no staging credits are in use.
 
 Timing of the shuffle path
@@ -475,7 +482,8 @@ shuffle latency of S - A - 9: six ingress stages, two release stages and the
 sampling edge. The latency of a shuffle is the largest of its four
 partitions'. The ingress count holds only when the op does not wait in a
 queue, so the figure is measured on a stream offered at the rate the banks
-sustain, one SHFL every four cycles.
+sustain, one SHFL every four cycles, in which the bank of each shuffle's
+``rd`` differs from the bank of ``ra`` of the next three shuffles.
 
 Partition ports (spb_part)
 --------------------------
@@ -491,7 +499,8 @@ core_rst_n        in     1      synchronous reset from the top's synchronizer
 scan_en           in     1
 scan_in           in     4
 scan_out          out    4
-op_valid          in     1      from the top's fan-out register
+op_valid          in     1      the top's issue gate: the fan-out
+                                register's valid and all four op_ready
 op_data           in     64
 op_const          in     32     the op's constant
 op_ready          out    1      register output

@@ -65,7 +65,12 @@ A collector receives its op at A+5 and reads beats 0 to 3 of its sources at
 A+6 to A+9. Beat b is dispatched to the FMA lanes as soon as beat b of all
 three sources is present, so a collector is free about seven cycles after it
 was filled. Two collectors then keep one instruction every four cycles when
-nothing waits, and the other two absorb bank conflicts and load-store waits.
+nothing waits, with about one cycle to spare; the workload measures 250
+instructions per 1000 cycles at two collectors (runs/bench-1.rst). With only
+two collectors, an LD or ST that waits for load-store credits holds one of
+them, and arithmetic ops then issue about once every seven or eight cycles;
+this is the lower issue rate under conflicts that the hand-off sheet accepts
+for fewer collectors.
 
 Each bank arbiter is round-robin over the collectors and the writeback, with
 one change found in simulation: a collector that has been granted the first
@@ -109,9 +114,9 @@ Resets
 Each reset pin goes through a two-stage ``spb_sync`` on its own clock, which
 asserts and releases at clock edges only. A ``core_clk`` copy of each reset
 drives the divider. The divider is cleared only while both core copies are
-asserted and the AXI domain's own reset has asserted, so ``axi_clk`` stops
-only after the AXI4-Lite block is in reset and starts again as soon as
-either reset is released. All other registers reset synchronously, which
+asserted and the AXI domain's own reset has been sampled by one
+``axi_clk`` edge, so ``axi_clk`` stops only after the AXI4-Lite block has been
+cleared, and starts again as soon as either reset is released. All other registers reset synchronously, which
 lets every register but the synchronizer stages be a scan flop. The
 partitions take the top's synchronized core reset through one more register
 of their own.
@@ -132,7 +137,7 @@ one more edge when the pin changes near an edge      1           1
 partition reset register                             1           ..
 clearing edge                                        1           1
 neighbor samples ``ls{p}_up`` low at two edges       2           ..
-``axi_clk`` stops only after the AXI copy asserted   ..          ..
+divider stops only after the clearing edge           ..          ..
 margin                                               1           ..
 minimum, in cycles of the domain's clock             8           4
 ===================================================  ==========  ==========
@@ -140,8 +145,8 @@ minimum, in cycles of the domain's clock             8           4
 The AXI reset's four ``axi_clk`` cycles are eight core cycles, so both
 resets together also need eight core cycles: the core copies assert after
 two core edges, the AXI copy after at most three ``axi_clk`` edges, and the
-AXI4-Lite block is cleared at the next ``axi_clk`` edge before the divider
-stops.
+AXI4-Lite block is cleared at the next ``axi_clk`` edge, after which the
+divider stops.
 
 Scan
 ----
