@@ -15,8 +15,18 @@ SYNTH_SCRIPTS := flow/common/synth.tcl flow/common/asap7.tcl
 FLOORPLAN_SCRIPTS := $(COMMON) flow/common/floorplan.tcl flow/common/scan.tcl \
   flow/common/pins.tcl flow/common/pdn.tcl
 PLACE_SCRIPTS := $(COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/scan_timing.tcl
+CTS_SCRIPTS := $(COMMON) flow/common/cts.tcl flow/common/reports.tcl flow/common/scan_timing.tcl
+
+# Detailed routing is the one long run, so it takes twice the threads.
+ROUTE_THREADS ?= 8
+FINISH_FROM ?= eco
 
 PART_PLACED_ODB := build/spb_part/placed.odb
+
+# The top reads the hardened partition's views, and every top stage reruns
+# when they change.
+VIEW_TARGET_spb := build/spb_part/views/spb_part.lef
+VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
 # $(call inputs,FILES) writes the target's hash list, keeping its date when
@@ -51,9 +61,9 @@ build/$(1)/synth.v: build/$(1)/synth.inputs
 	@mv $$@.tmp $$@
 
 # FLOOR PLAN
-build/$(1)/floorplan.inputs: build/$(1)/synth.v FORCE
+build/$(1)/floorplan.inputs: build/$(1)/synth.v $(VIEW_TARGET_$(1)) FORCE
 	$$(call inputs,build/$(1)/synth.v build/$(1)/synchronizers.txt $(FLOORPLAN_SCRIPTS) \
-	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call constraint_files,$(1)))
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 	$$(call run,floorplan,openroad -no_init -exit flow/common/floorplan.tcl)
@@ -62,16 +72,89 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 # PLACEMENT
 build/$(1)/place.inputs: build/$(1)/floorplan.odb FORCE
 	$$(call inputs,build/$(1)/floorplan.odb $(PLACE_SCRIPTS) flow/$(1)/setup.tcl \
-	  $(call constraint_files,$(1)))
+	  $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/placed.odb: build/$(1)/place.inputs
 	$$(call run,place,openroad -no_init -exit flow/common/place.tcl)
 	@mv $$@.tmp $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+# CLOCK TREE
+build/$(1)/cts.inputs: build/$(1)/placed.odb FORCE
+	$$(call inputs,build/$(1)/placed.odb $(CTS_SCRIPTS) flow/$(1)/setup.tcl \
+	  $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/cts.odb: build/$(1)/cts.inputs
+	$$(call run,cts,openroad -no_init -exit flow/common/cts.tcl)
+	@mv $$@.tmp $$@
+
+# GLOBAL ROUTE
+build/$(1)/global_route.inputs: build/$(1)/cts.odb FORCE
+	$$(call inputs,build/$(1)/cts.odb $(CTS_SCRIPTS) flow/common/global_route.tcl \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/global_route.odb: build/$(1)/global_route.inputs
+	$$(call run,global_route,openroad -no_init -exit flow/common/global_route.tcl)
+	@mv $$@.tmp $$@
+
+# DETAILED ROUTE
+build/$(1)/route.inputs: build/$(1)/global_route.odb FORCE
+	$$(call inputs,build/$(1)/global_route.odb $(CTS_SCRIPTS) flow/common/route.tcl \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/routed.odb: build/$(1)/route.inputs
+	$$(call run,route,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/common/route.tcl)
+	@mv $$@.tmp $$@
+
+# ECO
+# Repair on the extracted routed database, then an incremental route.
+build/$(1)/eco.inputs: build/$(1)/routed.odb FORCE
+	$$(call inputs,build/$(1)/routed.odb $(CTS_SCRIPTS) flow/common/eco.tcl \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$$(call run,eco,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/common/eco.tcl)
+	@mv $$@.tmp $$@
+
+# FILL, DATABASE AND STREAM
+# FINISH_FROM=routed finishes the routed database without the ECO, so that
+# the top can start on the partition's views before the ECO is closed.
+build/$(1)/finish.inputs: build/$(1)/$(FINISH_FROM).odb FORCE
+	$$(call inputs,build/$(1)/$(FINISH_FROM).odb $(CTS_SCRIPTS) flow/common/finish.tcl \
+	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
+	@mkdir -p $$(@D)
+	$$(call run,finish,env FINISH_FROM=$(FINISH_FROM) openroad -no_init -exit flow/common/finish.tcl)
+	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/stream.py)
+	$$(call run,image,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/image.py)
+	@mv $$@.tmp $$@
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with its corner alone, from the
+# SDC without its driving cells, which would otherwise count into every arc.
+build/$(1)/views.inputs: build/$(1)/final/$(1).odb FORCE
+	$$(call inputs,build/$(1)/final/$(1).odb flow/common/views.tcl flow/common/abstract.tcl $(COMMON) \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+
+build/$(1)/views/$(1).lef: build/$(1)/views.inputs
+	@mkdir -p $$(@D)/constraints
+	@for file in constraints/*; do sed '/^set_driving_cell/d' $$$$file > $$(@D)/$$$$file; done
+	$$(call run,views_slow,env CORNER=slow openroad -no_init -exit flow/common/views.tcl)
+	$$(call run,views_fast,env CORNER=fast openroad -no_init -exit flow/common/views.tcl)
+	$$(call run,views_typical,env CORNER=typical openroad -no_init -exit flow/common/views.tcl)
+	$$(call run,abstract,openroad -no_init -exit flow/common/abstract.tcl)
+	@mv $$@.tmp $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) views-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/placed.odb
+cts-$(1): build/$(1)/cts.odb
+global-route-$(1): build/$(1)/global_route.odb
+route-$(1): build/$(1)/routed.odb
+eco-$(1): build/$(1)/eco.odb
+finish-$(1): build/$(1)/final/$(1).odb
+views-$(1): build/$(1)/views/$(1).lef
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -82,3 +165,9 @@ check-floorplan: $(PART_PLACED_ODB)
 	openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > build/spb_part/logs/check_floorplan.log 2>&1 || { cat build/spb_part/logs/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL|FLOOR PLAN)' build/spb_part/logs/check_floorplan.log
+
+.PHONY: check-floorplan-spb
+check-floorplan-spb: build/spb/placed.odb
+	openroad -no_init -exit scripts/check_floorplan_top.tcl \
+	  > build/spb/logs/check_floorplan.log 2>&1 || { cat build/spb/logs/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|FLOOR PLAN)' build/spb/logs/check_floorplan.log

@@ -35,3 +35,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -44,8 +44,9 @@ proc check_supplies { } {
 
 # A macro is legal when it is fixed inside the core, in its planned
 # orientation, with its lower left corner on the M4 pitch, and overlaps no
-# other macro.
-proc check_macros { orientation pitch } {
+# other macro. Orientations are given as pairs of an instance pattern and an
+# orientation, and the first pattern that matches applies.
+proc check_macros { orientations pitch } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -62,6 +63,13 @@ proc check_macros { orientation pitch } {
     set box [$inst getBBox]
     if { [$inst getPlacementStatus] != "FIRM" && [$inst getPlacementStatus] != "LOCKED" } {
       lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    set orientation ""
+    foreach {pattern planned} $orientations {
+      if { [string match $pattern $name] } {
+        set orientation $planned
+        break
+      }
     }
     if { [$inst getOrient] != $orientation } {
       lappend faults "$name is [$inst getOrient], not $orientation"

@@ -24,7 +24,7 @@ scan_replace $excluded
 source flow/$design/floorplan.tcl
 
 # CHECKS
-check_macros MY 0.048
+check_macros $macro_orientations 0.048
 check_supplies
 report_design_area
 write_db $out_dir/floorplan.odb.tmp

@@ -11,4 +11,7 @@ foreach corner $corners {
   foreach lib [concat [kit_liberty $kit_corner {L R SL}] $macro_libs] {
     read_liberty -corner $corner $lib
   }
+  if { [info exists block_libs] } {
+    read_liberty -corner $corner [dict get $block_libs $corner]
+  }
 }

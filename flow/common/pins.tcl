@@ -1,3 +1,17 @@
+# Port names for the patterns in $patterns, in their order, each group sorted
+# so that bit 0 comes first.
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
 # Spreads the ports in $names, in their order, evenly from $from to $to (um
 # along the edge) and alternating between $layers. Each pin goes to the free
 # track of its layer nearest its share of the edge, with an empty track on

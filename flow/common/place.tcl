@@ -19,7 +19,7 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
 # SCAN CHAINS
-scan_stitch $scan_chains $scan_column $out_dir/scan_chains.txt
+scan_stitch $scan_chains $scan_first_chain $scan_column $out_dir/scan_chains.txt
 
 # REPAIR
 estimate_parasitics -placement
@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # CHECKS
 check_constraints
 check_supplies
-check_macros MY 0.048
+check_macros $macro_orientations 0.048
 
 # REPORTS
 set reports $out_dir/reports

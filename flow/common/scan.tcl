@@ -44,7 +44,7 @@ proc scan_replace { excluded } {
 # flops. Inside a band the chain runs west along the upper half and back east
 # along the lower half, in serpentine columns, so that it starts and ends near
 # the east-edge scan pins. The band order is north to south.
-proc scan_stitch { chains column_width report_file } {
+proc scan_stitch { chains first_chain column_width report_file } {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -62,8 +62,9 @@ proc scan_stitch { chains column_width report_file } {
   set column [expr { round($column_width * [$block getDbUnitsPerMicron]) }]
   set report [open $report_file w]
   set first 0
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    set last [expr { ($chain + 1) * $count / $chains - 1 }]
+  for { set index 0 } { $index < $chains } { incr index } {
+    set chain [expr { $first_chain + $index }]
+    set last [expr { ($index + 1) * $count / $chains - 1 }]
     set band [lrange $flops $first $last]
     set first [expr { $last + 1 }]
 

@@ -92,3 +92,18 @@ tee -o $out_dir/reports/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
 write_verilog -noexpr -noattr -nohex -nodec $out_dir/synth.v.tmp
+
+# BLACK BOXES
+# slang leaves package constants on a black box's instances as parameters,
+# which OpenSTA's netlist reader rejects, so they are dropped from the text.
+if { [llength $synth_blackboxes] > 0 } {
+  set file [open $out_dir/synth.v.tmp]
+  set netlist [read $file]
+  close $file
+  foreach module $synth_blackboxes {
+    regsub -all "\n  $module #\\(\n(    \\.\[^\n\]*\n)+  \\) " $netlist "\n  $module " netlist
+  }
+  set file [open $out_dir/synth.v.tmp w]
+  puts -nonewline $file $netlist
+  close $file
+}

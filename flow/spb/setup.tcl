@@ -7,3 +7,49 @@ set synth_flavours {L R}
 set synth_blackboxes {spb_part}
 set keep_hierarchy_min_cost 0
 set synth_flatten {}
+
+# PARTITION VIEWS
+lappend macro_lefs build/spb_part/views/spb_part.lef
+set block_libs [dict create \
+  slow build/spb_part/views/spb_part_slow.lib \
+  fast build/spb_part/views/spb_part_fast.lib \
+  typical build/spb_part/views/spb_part_typical.lib]
+set block_gds [list build/spb_part/final/spb_part.gds]
+
+# FLOOR PLAN
+# The spine is sized for the top's cells at this density, but no narrower
+# than the planned 42 um and no wider than the outline leaves. The east and
+# west gaps are fixed, and the 4:3 outline then sets the three horizontal
+# channels.
+set spine_density 0.45
+set spine_min_width 42.0
+set side_gap 6.0
+set channel_limit 12.0
+set core_margin 1.08
+set macro_halo 2.0
+set pin_layers {M5 M7}
+set macro_orientations {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY * MY}
+
+# SCAN
+# Chains 0 to 15 run inside the partitions; the top's own four follow.
+set scan_chains 4
+set scan_first_chain 16
+set scan_column 4.0
+
+# PLACEMENT
+set place_density 0.55
+set place_dont_use {*_ASAP7_75t_SL}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pin clk
+
+# TIMING REPAIR
+set setup_margin 5
+set hold_margin 8
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set routing_adjustment 0.25

@@ -102,17 +102,6 @@ pdngen
 # The load-store port takes the north end of the east edge. The release,
 # clock, reset, scan, shuffle and op pins follow it southwards, which puts the
 # shuffle pins near the middle of the edge, nearest the crossbar.
-proc port_names { patterns } {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports $pattern] {
-      lappend group [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  return $names
-}
 set load_store [port_names {ls_*}]
 set middle [port_names {rel_* fault_* evt_* core_clk core_rst_n scan_en scan_in* scan_out* shf_* op_*}]
 set split [expr { 0.70 * $die_height }]

@@ -24,9 +24,11 @@ set macro_halo 2.0
 set bank_channel 18.0
 set hold_strip 4.0
 set pin_layers {M4 M6}
+set macro_orientations {* MY}
 
 # SCAN
 set scan_chains 4
+set scan_first_chain 0
 set scan_column 4.0
 
 # PLACEMENT
@@ -34,6 +36,17 @@ set scan_column 4.0
 # limit.
 set place_density 0.62
 set place_dont_use {*_ASAP7_75t_SL}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pin clk
+
+# TIMING REPAIR
+# The hold margin covers the few ps that flat timing reads worse inside the
+# partition than the partition alone.
+set setup_margin 5
+set hold_margin 8
 
 # ROUTING
 set signal_layers {M2 M6}

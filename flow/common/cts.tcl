@@ -1,0 +1,126 @@
+source flow/common/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_db $out_dir/placed.odb
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# apart from the registers that launch into them and capture from them. Their
+# clock pins leave the net for the build and join the register tree after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [string match fakeram* [[$inst getMaster] getName]] } {
+    set iterm [$inst findITerm $sram_clock_pin]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Each SRAM clock pin joins the leaf net of the buffer nearest to it, among
+# those that drive register clock pins straight from the clock port, ahead of
+# every clock gate.
+proc ungated { buffer } {
+  while { 1 } {
+    set net [[$buffer findITerm A] getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer == "" } {
+      return 0
+    }
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { ![ungated $inst] } {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if { [[$load getMTerm] getName] == "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]] } {
+      lappend leaves [list $inst $net]
+      break
+    }
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 502 "No clock buffer drives registers straight from the clock port."
+}
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf buffer net
+    lassign [$buffer getLocation] bx by
+    set distance [expr { abs($bx - $x) + abs($by - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 501 "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]] um from its driver."
+}
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again once the tree exists.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# LEGALIZATION
+# The first hold pass stops with misses on scan paths between gated
+# branches, which a second pass on the legalized cells clears.
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints
+check_supplies
+
+# REPORTS
+report_design_area
+report_stage cts
+tee -file $reports/cts_clock.txt {report_clock_skew -digits 1}
+tee -append -file $reports/cts_clock.txt {report_clock_latency -digits 1}
+write_db $out_dir/cts.odb.tmp

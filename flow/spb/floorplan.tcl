@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# AREA
+set cell_area 0.0
+set partitions {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] == "spb_part" } {
+    lappend partitions $inst
+  } elseif { [$master isBlock] } {
+    lappend banks $inst
+  } else {
+    set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+if { [llength $partitions] != 4 || [llength $banks] != 2 } {
+  utl::error FLW 211 "Expected four partitions and two constant banks, found [llength $partitions] and [llength $banks]."
+}
+
+proc um { value } {
+  global dbu
+  return [expr { double($value) / $dbu }]
+}
+proc snap { value grid } {
+  return [expr { round($value / $grid) * $grid }]
+}
+
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [um [$part_master getWidth]]
+set part_height [um [$part_master getHeight]]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set bank_area [expr { 2 * ($bank_width + 2 * $macro_halo) * ($bank_height + 2 * $macro_halo) }]
+
+# OUTLINE
+# The spine runs the full height between the partition columns, so its width
+# follows from the top's cells and banks over about two partition heights. It
+# can be no wider than the 4:3 outline allows with channels at their limit.
+set spine_width [expr { ($cell_area + $bank_area) / $spine_density / (2 * $part_height + 3 * $channel_limit) }]
+set spine_limit [expr { 4.0 / 3.0 * (2 * $part_height + 3 * $channel_limit - 1.0) - 2 * $part_width - 2 * $side_gap }]
+set spine_width [expr { min(max($spine_width, $spine_min_width), $spine_limit) }]
+set spine_width [expr { floor($spine_width / 0.432) * 0.432 }]
+set die_width [expr { 2 * $part_width + $spine_width + 2 * $side_gap }]
+set die_width [expr { ceil($die_width / 0.432) * 0.432 }]
+set die_height [snap [expr { 0.75 * $die_width }] 0.27]
+set gap [expr { ($die_height - 2 * $part_height) / 3 }]
+if { $gap > $channel_limit || $gap < 2 * $macro_halo } {
+  utl::error FLW 212 [format "Horizontal channels of %.2f um are outside 4 to %.0f um." $gap $channel_limit]
+}
+utl::info FLW 213 [format "Top cells %.0f um2: spine %.2f um at %.0f%%, die %.3f x %.3f um, channels %.2f um, side gaps %.2f um." \
+  $cell_area $spine_width [expr { 100 * ($cell_area + $bank_area) / $spine_width / (2 * $part_height + 3 * $gap) }] \
+  $die_width $die_height $gap $side_gap]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr { $die_width - $core_margin }] [expr { $die_height - $core_margin }]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# West partitions in R0 and east ones mirrored, so that every partition's pin
+# edge faces the spine. Rows sit on a multiple of 0.192 um, the common pitch
+# of M4 and M6, which keeps the partition pins on the top's tracks.
+set west_x $side_gap
+set east_x [expr { $die_width - $side_gap - $part_width }]
+set south_y [snap $gap 0.192]
+set north_y [snap [expr { $gap + $part_height + $gap }] 0.192]
+set partition_places [dict create \
+  u_part0 [list $west_x $north_y R0] \
+  u_part1 [list $west_x $south_y R0] \
+  u_part2 [list $east_x $south_y MY] \
+  u_part3 [list $east_x $north_y MY]]
+foreach inst $partitions {
+  lassign [dict get $partition_places [$inst getName]] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# CONSTANT BANKS
+# Stacked at the west side of the spine with their pins facing east, into the
+# spine's logic, and just below the north partitions' load-store pins, which
+# keep the edge above them free for that port's wires.
+set load_store_low $part_height
+foreach mterm [$part_master getMTerms] {
+  if { [string match ls_* [$mterm getName]] } {
+    set load_store_low [expr { min($load_store_low, [um [[$mterm getBBox] yMin]]) }]
+  }
+}
+set spine_x [expr { $west_x + $part_width }]
+set bank_x [snap [expr { $spine_x + $macro_halo }] 0.048]
+set bank_top [expr { $north_y + $load_store_low - 2 * $macro_halo }]
+set banks [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+foreach inst $banks index {1 2} {
+  set y [snap [expr { $bank_top - $index * $bank_height - ($index - 1) * 2 * $macro_halo }] 0.048]
+  place_macro -macro_name [$inst getName] -location [list $bank_x $y] -orientation MY -exact
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER
+# The partition-level grid up to M6 serves the spine's rows, and an M7, M8
+# and M9 mesh covers the die. M7 crosses the partitions and takes their M6
+# supply pins. The cut pitches keep the stacked vias on V6 and V8 apart by the
+# deck's spacing, which pdngen's default arrays break.
+set pdn_pin_layers M9
+set strap_pitch 5.4
+source flow/common/pdn.tcl
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells spb_part
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+pdngen
+
+# PINS
+# North edge, west to east: the four load-store ports, then op, fill and
+# AXI4-Lite, each in name order with bit 0 westmost. Clock, resets, scan and
+# the divider phase leave south under the spine.
+set north [port_names {ls0_* ls1_* ls2_* ls3_* op_* fill_* axi_*}]
+set north [lsearch -all -inline -not -exact $north axi_rst_n]
+place_edge_pins $north north 2 [expr { $die_width - 2 }] $pin_layers
+set south [port_names {core_clk core_rst_n axi_rst_n clkdiv_phase scan_en scan_in* scan_out*}]
+place_edge_pins $south south $spine_x [expr { $spine_x + $spine_width }] $pin_layers

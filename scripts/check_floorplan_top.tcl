@@ -1,0 +1,216 @@
+source flow/common/asap7.tcl
+source flow/spb/setup.tcl
+set odb [expr { [info exists ::env(ODB)] ? $::env(ODB) : "build/spb/placed.odb" }]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set failures 0
+
+proc verdict { name pass detail } {
+  global failures
+  if { $pass } {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um { value } {
+  global dbu
+  return [format %.2f [expr { double($value) / $dbu }]]
+}
+
+# OUTLINE
+# A 4:3 rectangle with the long edge north.
+set aspect [expr { double([$die dx]) / [$die dy] }]
+verdict outline [expr { abs($aspect - 4.0 / 3.0) < 0.01 && [$die dx] > [$die dy] }] \
+  [format "%s x %s um, width over height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+
+# PARTITIONS
+# u_part0 north-west and u_part1 south-west in R0, u_part3 north-east and
+# u_part2 south-east mirrored.
+set planned {u_part0 {west north R0} u_part1 {west south R0} u_part2 {east south MY} u_part3 {east north MY}}
+set boxes {}
+set placed 1
+foreach {name plan} $planned {
+  lassign $plan column row orientation
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    verdict partition_$name 0 "not found"
+    continue
+  }
+  set box [$inst getBBox]
+  dict set boxes $name $box
+  set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set centre_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set side [expr { $centre_x < [$die dx] / 2 ? "west" : "east" }]
+  set level [expr { $centre_y < [$die dy] / 2 ? "south" : "north" }]
+  verdict partition_$name [expr { $side == $column && $level == $row && [$inst getOrient] == $orientation }] \
+    "$side $level [$inst getOrient], plan $column $row $orientation"
+}
+
+# CHANNELS
+# Every plain gap between partitions, and between a partition and the die
+# edge, is at most the channel limit.
+set limit [expr { round($channel_limit * $dbu) }]
+set gaps [list \
+  west_edge [expr { [[dict get $boxes u_part0] xMin] - [$die xMin] }] \
+  east_edge [expr { [$die xMax] - [[dict get $boxes u_part3] xMax] }] \
+  north_edge_west [expr { [$die yMax] - [[dict get $boxes u_part0] yMax] }] \
+  north_edge_east [expr { [$die yMax] - [[dict get $boxes u_part3] yMax] }] \
+  south_edge_west [expr { [[dict get $boxes u_part1] yMin] - [$die yMin] }] \
+  south_edge_east [expr { [[dict get $boxes u_part2] yMin] - [$die yMin] }] \
+  channel_west [expr { [[dict get $boxes u_part0] yMin] - [[dict get $boxes u_part1] yMax] }] \
+  channel_east [expr { [[dict get $boxes u_part3] yMin] - [[dict get $boxes u_part2] yMax] }]]
+foreach {name width} $gaps {
+  verdict channel_$name [expr { $width >= 0 && $width <= $limit }] "[um $width] um, limit $channel_limit um"
+}
+
+# CONSTANT BANKS
+# Both in the spine's north half, between the partition columns.
+set spine_west [[dict get $boxes u_part0] xMax]
+set spine_east [[dict get $boxes u_part3] xMin]
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  verdict bank_[$inst getName] [expr { [$box xMin] >= $spine_west && [$box xMax] <= $spine_east &&
+                                      ([$box yMin] + [$box yMax]) / 2 > [$die dy] / 2 }] \
+    "x [um [$box xMin]] to [um [$box xMax]] um in the spine from [um $spine_west] to [um $spine_east] um, y [um [$box yMin]] to [um [$box yMax]] um"
+}
+
+# PINS
+set positions {}
+set sides {}
+set layers {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      dict set positions [$bterm getName] $x
+      dict set layers [[$box getTechLayer] getName] 1
+      if { [$box yMax] == [$die yMax] } {
+        dict set sides [$bterm getName] north
+      } elseif { [$box yMin] == [$die yMin] } {
+        dict set sides [$bterm getName] south
+      } else {
+        dict set sides [$bterm getName] other
+      }
+    }
+  }
+}
+
+proc group_of { name } {
+  foreach prefix {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} {
+    if { [string match $prefix* $name] && $name != "axi_rst_n" } {
+      return $prefix
+    }
+  }
+  return ""
+}
+
+# North edge, west to east: ls0, ls1, ls2, ls3, op, fill, axi, each group
+# apart from the next, with bit 0 westmost in every bus. South edge: clock,
+# resets, scan and the divider phase.
+set misplaced {}
+set extent {}
+dict for {name side} $sides {
+  set group [group_of $name]
+  set expected [expr { $group == "" ? "south" : "north" }]
+  if { $side != $expected } {
+    lappend misplaced "$name on $side"
+  }
+  if { $group != "" } {
+    set x [dict get $positions $name]
+    if { [dict exists $extent $group] } {
+      lassign [dict get $extent $group] low high
+      dict set extent $group [list [expr { min($low, $x) }] [expr { max($high, $x) }]]
+    } else {
+      dict set extent $group [list $x $x]
+    }
+  }
+}
+verdict pin_sides [expr { [llength $misplaced] == 0 }] \
+  "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+
+set ordered 1
+set previous ""
+foreach group {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} {
+  lassign [dict get $extent $group] low high
+  if { $previous != "" && $low <= $previous } {
+    set ordered 0
+  }
+  set previous $high
+}
+verdict north_order $ordered \
+  "[join [lmap group {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} { format "%s %s-%s" $group {*}[lmap v [dict get $extent $group] { um $v }] }] {, }]"
+
+set buses {}
+dict for {name x} $positions {
+  if { [regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] && [dict get $sides $name] == "north" } {
+    dict set buses $bus $bit $x
+  }
+}
+set reversed {}
+dict for {bus bits} $buses {
+  set previous ""
+  foreach bit [lsort -integer [dict keys $bits]] {
+    set x [dict get $bits $bit]
+    if { $previous != "" && $x <= $previous } {
+      lappend reversed $bus
+      break
+    }
+    set previous $x
+  }
+}
+verdict bus_order [expr { [llength $reversed] == 0 }] \
+  "[dict size $buses] north buses, bit 0 westmost in all but [llength $reversed] [lrange $reversed 0 4]"
+
+# LAYERS
+# Signals on M1 to M7 in the flow's settings and at the pins, supply up to M9
+# with its pins on M9.
+set top_signal [lindex $signal_layers end]
+set pin_top 0
+foreach name [dict keys $layers] {
+  set pin_top [expr { max($pin_top, [[[ord::get_db_tech] findLayer $name] getRoutingLevel]) }]
+}
+verdict signal_layers [expr { $top_signal == "M7" && [lindex $clock_layers end] == "M7" && $pin_top <= 7 }] \
+  "flow signal layers $signal_layers, clock layers $clock_layers, pins on [lsort [dict keys $layers]]"
+set highest_supply 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { ![$box isVia] } {
+        set highest_supply [expr { max($highest_supply, [[$box getTechLayer] getRoutingLevel]) }]
+      }
+    }
+  }
+}
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        dict set supply_pins [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+verdict supply_layers [expr { $highest_supply == 9 && [dict keys $supply_pins] == "M9" }] \
+  "supply wires up to M$highest_supply, supply pins on [dict keys $supply_pins]"
+
+if { $failures > 0 } {
+  puts "FLOOR PLAN CHECK FAIL: $failures"
+  exit 1
+}
+puts "FLOOR PLAN CHECK PASS"
