@@ -49,3 +49,43 @@ estimate.
      - n/a
      - 250 per kcycle, 13 cycles
      - bench-1.rst
+   * - cts-1
+     - spb_part
+     - clock tree
+     - -2.3
+     - -2.3
+     - -1.8 (FF)
+     - n/a
+     - not run
+     - 8,990 um2 cells, 59%
+     - part-route-1.rst
+   * - grt-1
+     - spb_part
+     - global route
+     - -393.3
+     - -1,910
+     - -0.3 (FF)
+     - 0
+     - not run
+     - 9,059 um2 cells, 60%
+     - part-route-1.rst
+   * - drt-1
+     - spb_part
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - about 7,000 router markers in iteration 2
+     - as grt-1
+     - part-route-1.rst
+   * - top-place-1
+     - spb
+     - placement (by hand, stand-in partition views)
+     - -667 (scan_en), -233 (crossbar)
+     - -55,485
+     - not timed
+     - not finished
+     - not run
+     - 342.1 x 256.5 um die
+     - top-place-1.rst
