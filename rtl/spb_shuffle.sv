@@ -21,6 +21,7 @@ module spb_shuffle (
   logic [2:0]         full;
   logic [2:0][15:0]   slot_valid;
   logic [2:0]         read_buffer;     // one-hot, next buffer to drive
+  logic [15:0][2:0]   slot_read_buffer; // copies of read_buffer, one a slot
   logic [1:0]         out_beat;        // next beat to drive
   logic [1:0]         beat_next;
   logic               drive;
@@ -52,6 +53,25 @@ module spb_shuffle (
   end
 
   assign shf_credit = credit_q;
+
+  // READ BUFFER COPIES
+  // Each crossbar slot picks its buffer with a copy of its own, equal to
+  // read_buffer at every edge. Yosys merges registers with equal inputs, so
+  // each copy turns its own value, and keep on the register holds them apart
+  // should a pass prove them equal.
+  for (genvar slot = 0; slot < 16; slot++) begin : g_read_copy
+    logic [2:0] copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 3'b001;
+      end else if (last) begin
+        copy <= {copy[1:0], copy[2]};
+      end
+    end
+
+    assign slot_read_buffer[slot] = copy;
+  end
 
   // STAGING
   spb_shuffle_staging u_staging (
@@ -100,7 +120,7 @@ module spb_shuffle (
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .buffer_data (buffer_data),
-    .read_buffer (read_buffer),
+    .read_buffer (slot_read_buffer),
     .slot_valid  (slot_valid),
     .select      (select),
     .drive       (drive),

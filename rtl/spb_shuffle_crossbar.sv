@@ -4,7 +4,7 @@ module spb_shuffle_crossbar (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic [2:0][1023:0] buffer_data,
-  input  logic [2:0]         read_buffer, // one-hot
+  input  logic [15:0][2:0]   read_buffer, // one-hot, a copy for each slot
   input  logic [2:0][15:0]   slot_valid,  // bit 4*beat + partition
   input  logic [7:0][31:0]   select,      // one-hot source thread per lane
   input  logic               drive,
@@ -20,10 +20,12 @@ module spb_shuffle_crossbar (
   // BUFFER PICK
   // Every slot of the buffer being driven is valid, so qualifying the pick
   // with the slot's valid bit changes nothing. It splits the buffer select,
-  // which would otherwise drive 1024 mux inputs, into 48 slot enables.
-  assign slot_pick = slot_valid & {{16{read_buffer[2]}}, {16{read_buffer[1]}}, {16{read_buffer[0]}}};
-
+  // which would otherwise drive 1024 mux inputs, into 48 slot enables, each
+  // from the slot's own copy of the select register.
   for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    for (genvar buffer = 0; buffer < 3; buffer++) begin : g_pick
+      assign slot_pick[buffer][slot] = slot_valid[buffer][slot] & read_buffer[slot][buffer];
+    end
     assign picked[64*slot +: 64] = (buffer_data[0][64*slot +: 64] & {64{slot_pick[0][slot]}})
                                  | (buffer_data[1][64*slot +: 64] & {64{slot_pick[1][slot]}})
                                  | (buffer_data[2][64*slot +: 64] & {64{slot_pick[2][slot]}});
