@@ -1,5 +1,6 @@
 source flow/common/asap7.tcl
 source flow/spb_part/setup.tcl
+source scripts/utilization.tcl
 set odb [expr { [info exists ::env(ODB)] ? $::env(ODB) : "build/spb_part/placed.odb" }]
 set chain_file [expr { [info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/spb_part/scan_chains.txt" }]
 read_db $odb
@@ -36,19 +37,12 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, on the placed scan netlist.
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] in {CORE_SPACER} } {
-    continue
-  }
-  set used [expr { $used + double([$master getWidth]) * [$master getHeight] }]
-}
-set core_area [expr { double([$core dx]) * [$core dy] }]
-set utilization [expr { $used / $core_area }]
-verdict utilization [expr { abs($utilization - 0.54) <= 0.03 }] \
-  [format "%.1f%% of %.0f um2, plan 54%% within 3 points" [expr { 100 * $utilization }] [expr { $core_area / $dbu / $dbu }]]
+# Cells, taps and macros over the core, on the placed scan netlist. The plan's
+# 54% holds when the figure rounds to it.
+set utilization [utilization $block]
+verdict utilization [expr { $utilization >= 0.535 && $utilization < 0.545 }] \
+  [format "%.2f%% of %.0f um2, plan 54%% (53.5%% to 54.5%%)" [expr { 100 * $utilization }] \
+     [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]]
 
 # OUTLINE
 set aspect [expr { double([$die dy]) / [$die dx] }]
