@@ -1,9 +1,6 @@
 source flow/common/asap7.tcl
 source flow/spb/setup.tcl
 set odb [expr { [info exists ::env(ODB)] ? $::env(ODB) : "build/spb/placed.odb" }]
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
 read_db $odb
 
 set block [ord::get_db_block]
@@ -27,10 +24,13 @@ proc um { value } {
 }
 
 # OUTLINE
-# A 4:3 rectangle with the long edge north.
-set aspect [expr { double([$die dx]) / [$die dy] }]
-verdict outline [expr { abs($aspect - 4.0 / 3.0) < 0.01 && [$die dx] > [$die dy] }] \
-  [format "%s x %s um, width over height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+# A 4:3 rectangle with the long edge north. The height is a whole number of
+# rows, so it may miss three quarters of the width by up to half a row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set miss [expr { abs([$die dy] - 0.75 * [$die dx]) }]
+verdict outline [expr { $miss <= $row_height / 2.0 && [$die dx] > [$die dy] }] \
+  [format "%s x %s um, width over height %.4f, height %s um off 3/4 of the width, half a row %s um" \
+     [um [$die dx]] [um [$die dy]] [expr { double([$die dx]) / [$die dy] }] [um $miss] [um [expr { $row_height / 2.0 }]]]
 
 # PARTITIONS
 # u_part0 north-west and u_part1 south-west in R0, u_part3 north-east and
@@ -56,8 +56,10 @@ foreach {name plan} $planned {
 }
 
 # CHANNELS
-# Every plain gap between partitions, and between a partition and the die
-# edge, is at most the channel limit.
+# The plain channels are the gaps between the north and south partition of
+# each column and between a partition and the die edge. They hold only wires
+# and buffers, and each is at most the channel limit. The spine between the
+# columns holds the top's logic and banks, so its width is reported only.
 set limit [expr { round($channel_limit * $dbu) }]
 set gaps [list \
   west_edge [expr { [[dict get $boxes u_part0] xMin] - [$die xMin] }] \
@@ -66,10 +68,14 @@ set gaps [list \
   north_edge_east [expr { [$die yMax] - [[dict get $boxes u_part3] yMax] }] \
   south_edge_west [expr { [[dict get $boxes u_part1] yMin] - [$die yMin] }] \
   south_edge_east [expr { [[dict get $boxes u_part2] yMin] - [$die yMin] }] \
-  channel_west [expr { [[dict get $boxes u_part0] yMin] - [[dict get $boxes u_part1] yMax] }] \
-  channel_east [expr { [[dict get $boxes u_part3] yMin] - [[dict get $boxes u_part2] yMax] }]]
+  middle_west [expr { [[dict get $boxes u_part0] yMin] - [[dict get $boxes u_part1] yMax] }] \
+  middle_east [expr { [[dict get $boxes u_part3] yMin] - [[dict get $boxes u_part2] yMax] }]]
 foreach {name width} $gaps {
   verdict channel_$name [expr { $width >= 0 && $width <= $limit }] "[um $width] um, limit $channel_limit um"
+}
+foreach {name west east} {spine_north u_part0 u_part3 spine_south u_part1 u_part2} {
+  set width [expr { [[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax] }]
+  puts "INFO $name: [um $width] um from $west to $east, spine and no plain channel"
 }
 
 # CONSTANT BANKS
@@ -110,8 +116,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+set north_groups {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_}
 proc group_of { name } {
-  foreach prefix {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} {
+  global north_groups
+  foreach prefix $north_groups {
     if { [string match $prefix* $name] && $name != "axi_rst_n" } {
       return $prefix
     }
@@ -145,7 +153,7 @@ verdict pin_sides [expr { [llength $misplaced] == 0 }] \
 
 set ordered 1
 set previous ""
-foreach group {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} {
+foreach group $north_groups {
   lassign [dict get $extent $group] low high
   if { $previous != "" && $low <= $previous } {
     set ordered 0
@@ -153,7 +161,7 @@ foreach group {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} {
   set previous $high
 }
 verdict north_order $ordered \
-  "[join [lmap group {ls0_ ls1_ ls2_ ls3_ op_ fill_ axi_} { format "%s %s-%s" $group {*}[lmap v [dict get $extent $group] { um $v }] }] {, }]"
+  "[join [lmap group $north_groups { format "%s %s-%s" $group {*}[lmap v [dict get $extent $group] { um $v }] }] {, }]"
 
 set buses {}
 dict for {name x} $positions {
@@ -175,6 +183,67 @@ dict for {bus bits} $buses {
 }
 verdict bus_order [expr { [llength $reversed] == 0 }] \
   "[dict size $buses] north buses, bit 0 westmost in all but [llength $reversed] [lrange $reversed 0 4]"
+
+# The north edge carries exactly these groups' ports, west to east, each group
+# in name order with bit 0 westmost.
+set expected {}
+foreach group $north_groups {
+  set members {}
+  foreach name [dict keys $sides] {
+    if { [group_of $name] == $group } {
+      lappend members $name
+    }
+  }
+  lappend expected {*}[lsort -dictionary $members]
+}
+set north_pins {}
+dict for {name side} $sides {
+  if { $side == "north" } {
+    lappend north_pins [list $name [dict get $positions $name]]
+  }
+}
+set actual [lmap pair [lsort -integer -index 1 $north_pins] { lindex $pair 0 }]
+set mismatch ""
+for { set i 0 } { $i < max([llength $expected], [llength $actual]) } { incr i } {
+  if { [lindex $expected $i] != [lindex $actual $i] } {
+    set mismatch "; pin $i from the west is [lindex $actual $i], expected [lindex $expected $i]"
+    break
+  }
+}
+verdict north_sequence [expr { $mismatch == "" }] \
+  "[llength $actual] pins on the north edge, [llength $expected] expected$mismatch"
+
+# PARTITION PINS
+# Every partition's signal pins lie on its edge that faces the spine, the
+# load-store pins at the north end and the shuffle pins in the middle third.
+dict for {name box} $boxes {
+  set inst [$block findInst $name]
+  set facing [expr { [$box xMin] + [$box xMax] < [$die xMin] + [$die xMax] ? "east" : "west" }]
+  set edge [expr { $facing == "east" ? [$box xMax] : [$box xMin] }]
+  set off_edge 0
+  set heights {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { ($facing == "east" && [$pin xMax] != $edge) || ($facing == "west" && [$pin xMin] != $edge) } {
+      incr off_edge
+    }
+    dict set heights [[$iterm getMTerm] getName] [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  }
+  set load_store [dict values [dict filter $heights key ls_*]]
+  set others [dict values [dict filter $heights script { pin y } { expr { ![string match ls_* $pin] } }]]
+  set shuffle [dict values [dict filter $heights key shf_*]]
+  set load_store_low [tcl::mathfunc::min {*}$load_store]
+  set others_high [tcl::mathfunc::max {*}$others]
+  set middle [expr { ([tcl::mathfunc::min {*}$shuffle] + [tcl::mathfunc::max {*}$shuffle]) / 2.0 }]
+  set centred [expr { abs($middle - ([$box yMin] + [$box yMax]) / 2.0) < [$box getDY] / 6.0 }]
+  verdict partition_pins_$name [expr { $off_edge == 0 && $load_store_low > $others_high && $centred }] \
+    "[dict size $heights] pins, $off_edge off the $facing edge, load-store from [um [expr { $load_store_low - [$box yMin] }]] um\
+     and the rest below [um [expr { $others_high - [$box yMin] }]] um up the edge,\
+     shuffle centred at [um [expr { round($middle - [$box yMin]) }]] um of [um [$box getDY]] um"
+}
 
 # LAYERS
 # Signals on M1 to M7 in the flow's settings and at the pins, supply up to M9
