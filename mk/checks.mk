@@ -67,3 +67,39 @@ $(addprefix check-scan-,$(SCAN_BLOCKS)):
 	  > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
 	@grep -E '^(SCAN|chain)' $(SCAN_DIR)/sim.log
 	@grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/sim.log
+
+# TARGETS
+# check-targets-BLOCK holds BLOCK's final database to the targets that the
+# sign-off command does not judge, and the top's also to its floor plan
+# check. TARGETS_ODB and TARGETS_PLACED_ODB name other databases, and
+# IR_PART_REPORT and IR_TOP_REPORT other sign-off reports. None of them is a
+# prerequisite, so that a check never starts a flow stage.
+TARGETS_BLOCKS := spb_part spb
+TARGETS_DIR = build/checks/targets/$(BLOCK)
+TARGETS_ODB = build/$(BLOCK)/final/$(BLOCK).odb
+TARGETS_PLACED_ODB = build/spb_part/placed.odb
+TARGETS_FLOORPLAN_spb := scripts/check_floorplan_top.tcl
+IR_PART_REPORT = build/signoff/spb_part/report.json
+IR_TOP_REPORT = build/signoff/spb/report.json
+
+.PHONY: $(addprefix check-targets-,$(TARGETS_BLOCKS)) check-ir-levels
+
+$(addprefix check-targets-,$(TARGETS_BLOCKS)): BLOCK = $(patsubst check-targets-%,%,$@)
+
+$(addprefix check-targets-,$(TARGETS_BLOCKS)):
+	@rm -rf $(TARGETS_DIR)
+	@mkdir -p $(TARGETS_DIR)
+	@status=0; \
+	env BLOCK=$(BLOCK) ODB=$(TARGETS_ODB) PLACED_ODB=$(TARGETS_PLACED_ODB) \
+	  openroad -no_init -exit scripts/check_targets.tcl > $(TARGETS_DIR)/targets.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO|TARGET CHECK)' $(TARGETS_DIR)/targets.log; \
+	grep -qx 'TARGET CHECK PASS' $(TARGETS_DIR)/targets.log || { grep -E '^(\[ERROR|Error)' $(TARGETS_DIR)/targets.log; status=1; }; \
+	if [ -n "$(TARGETS_FLOORPLAN_$(BLOCK))" ]; then \
+	  env ODB=$(TARGETS_ODB) openroad -no_init -exit $(TARGETS_FLOORPLAN_$(BLOCK)) > $(TARGETS_DIR)/floorplan.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|FLOOR PLAN)' $(TARGETS_DIR)/floorplan.log; \
+	  grep -qx 'FLOOR PLAN CHECK PASS' $(TARGETS_DIR)/floorplan.log || { grep -E '^(\[ERROR|Error)' $(TARGETS_DIR)/floorplan.log; status=1; }; \
+	fi; \
+	exit $$status
+
+check-ir-levels:
+	env PART_REPORT=$(IR_PART_REPORT) TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/check_ir_levels.tcl

@@ -86,5 +86,11 @@ run --early` at both levels and the floorplan check. Other targets:
 |---|---|
 | `make place-spb_part` | synthesis, floorplan, scan and placement of the partition |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make check-targets-spb_part` | SLVT share of the final partition's cells (at most 28%, fill, decap and taps left out) and utilization of the placed partition (54% when rounded) |
+| `make check-targets-spb` | SLVT share of the top's own cells, then the top's floorplan check (outline, channels, pin order, partition pin sides, layers), both on the final top database |
+| `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
+
+The three target checks take other inputs from `TARGETS_ODB`,
+`TARGETS_PLACED_ODB`, `IR_PART_REPORT` and `IR_TOP_REPORT`.
