@@ -71,8 +71,8 @@ proc scan_stitch { chains first_chain column_width report_file } {
     set middle [expr { [llength $band] / 2 }]
     set upper [lrange $band 0 [expr { $middle - 1 }]]
     set lower [lrange $band $middle end]
-    set order [concat [serpentine $upper $column decreasing] \
-                      [serpentine $lower $column increasing]]
+    set order [by_clock_net [concat [serpentine $upper $column decreasing] \
+                                    [serpentine $lower $column increasing]]]
 
     set previous [$block findNet "scan_in\[$chain\]"]
     if { $previous == "NULL" } {
@@ -92,6 +92,36 @@ proc scan_stitch { chains first_chain column_width report_file } {
   }
   close $report
   utl::info FLW 104 "Stitched $count scan flops into $chains chains."
+}
+
+# The flops behind one clock gate share a branch of the clock tree. The chain
+# visits each gate's flops together, in their serpentine order, and the gates
+# in the order of their flops' mean place along the band. By location alone,
+# most shift paths crossed between branches whose clocks arrive up to 100 ps
+# apart, and hold repair added 6,502 buffers (cts-2).
+proc by_clock_net { order } {
+  set groups {}
+  set position 0
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] [list $inst $position]
+    incr position
+  }
+  set ranked {}
+  dict for {name members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr { $sum + [lindex $member 1] }]
+    }
+    lappend ranked [list [expr { $sum / [llength $members] }] $members]
+  }
+  set result {}
+  foreach group [lsort -real -index 0 $ranked] {
+    foreach member [lindex $group 1] {
+      lappend result [lindex $member 0]
+    }
+  }
+  return $result
 }
 
 proc serpentine { flops column direction } {
