@@ -75,17 +75,23 @@ foreach inst $banks place $bank_places {
   place_macro -macro_name [$inst getName] -location $place -orientation MY -exact
 }
 
-# Half-density strips in front of each bank's pin edge keep room for the
-# hold buffers that its inputs need after the clock tree. A strip starts past
-# the row's end cap, because the legalizer counts a fixed cell inside a
-# blockage as off its row.
+# Low-density strips in front of each bank's pin edge keep room for the
+# hold buffers that its inputs need after the clock tree. The east column's
+# strip is wider and sparser, because every net of that column's pins turns
+# there, and a dense strip left the router no vertical tracks (grt-1). A strip
+# starts past the row's end cap, because the legalizer counts a fixed cell
+# inside a blockage as off its row.
 set end_cap 0.216
 foreach inst $banks {
   set box [$inst getBBox]
   set x [expr { double([$box xMax]) / $dbu + $macro_halo + $end_cap }]
   set y_low [expr { double([$box yMin]) / $dbu }]
   set y_high [expr { double([$box yMax]) / $dbu }]
-  create_blockage -region [list $x $y_low [expr { $x + $hold_strip }] $y_high] -max_density 50
+  if { [$box xMin] > $west_x * $dbu + 1 } {
+    create_blockage -region [list $x $y_low [expr { $x + $east_strip }] $y_high] -max_density $east_strip_density
+  } else {
+    create_blockage -region [list $x $y_low [expr { $x + $hold_strip }] $y_high] -max_density 50
+  }
 }
 
 # TAPS
@@ -93,8 +99,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # POWER
+# Straps at the platform's 10.8 um pitch. At half that pitch, the M2 to M5
+# via stacks block twice as many M3 and M4 tracks.
 set pdn_pin_layers M6
-set strap_pitch 5.4
+set strap_pitch 10.8
 source flow/common/pdn.tcl
 pdngen
 

@@ -23,6 +23,8 @@ set core_margin 1.08
 set macro_halo 2.0
 set bank_channel 18.0
 set hold_strip 4.0
+set east_strip 8.0
+set east_strip_density 40
 set pin_layers {M4 M6}
 set macro_orientations {* MY}
 
