@@ -8,14 +8,20 @@ BLOCKS := spb_part spb
 
 design_files = $(shell jq -r '.files[]' designs/$(1).json)
 design_sdc = $(shell jq -r '.flow.sdc[]' designs/$(1).json)
-constraint_files = $(call design_sdc,$(1)) $(wildcard constraints/*.tcl)
+# A block's constraints are its SDC files and the Tcl files that they source.
+sdc_sourced = $(sort $(shell sed -n 's/^source .*] \(spb_[a-z_]*\.tcl\)]$$/constraints\/\1/p' $(1)))
+constraint_files = $(call design_sdc,$(1)) $(call sdc_sourced,$(call design_sdc,$(1)))
+
+# A block's own stage script, flow/BLOCK/STAGE.tcl, takes the place of the
+# common one.
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 
 COMMON := flow/common/asap7.tcl flow/common/load.tcl flow/common/checks.tcl
 SYNTH_SCRIPTS := flow/common/synth.tcl flow/common/asap7.tcl
-FLOORPLAN_SCRIPTS := $(COMMON) flow/common/floorplan.tcl flow/common/scan.tcl \
+floorplan_scripts = $(COMMON) flow/common/floorplan.tcl flow/common/scan.tcl \
   flow/common/pins.tcl flow/common/pdn.tcl
-PLACE_SCRIPTS := $(COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/scan_timing.tcl
-CTS_SCRIPTS := $(COMMON) flow/common/cts.tcl flow/common/reports.tcl flow/common/scan_timing.tcl
+place_scripts = $(COMMON) $(call stage_script,$(1),place) flow/common/scan.tcl flow/common/scan_timing.tcl
+cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl flow/common/scan_timing.tcl
 
 # Detailed routing is the one long run, so it takes twice the threads.
 ROUTE_THREADS ?= 8
@@ -25,7 +31,11 @@ PART_PLACED_ODB := build/spb_part/placed.odb
 
 # The top reads the hardened partition's views, and every top stage reruns
 # when they change.
+# Placement and routing follow the partition's abstract. Its timing views
+# feed the ECO and everything after it, which repair against the latest ones,
+# so that a partition ECO that leaves the abstract alone reruns only those.
 VIEW_TARGET_spb := build/spb_part/views/spb_part.lef
+VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
@@ -62,8 +72,8 @@ build/$(1)/synth.v: build/$(1)/synth.inputs
 
 # FLOOR PLAN
 build/$(1)/floorplan.inputs: build/$(1)/synth.v $(VIEW_TARGET_$(1)) FORCE
-	$$(call inputs,build/$(1)/synth.v build/$(1)/synchronizers.txt $(FLOORPLAN_SCRIPTS) \
-	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/synth.v build/$(1)/synchronizers.txt $(call floorplan_scripts,$(1)) \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 	$$(call run,floorplan,openroad -no_init -exit flow/common/floorplan.tcl)
@@ -71,60 +81,60 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 
 # PLACEMENT
 build/$(1)/place.inputs: build/$(1)/floorplan.odb FORCE
-	$$(call inputs,build/$(1)/floorplan.odb $(PLACE_SCRIPTS) flow/$(1)/setup.tcl \
-	  $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/floorplan.odb $(call place_scripts,$(1)) flow/$(1)/setup.tcl \
+	  $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/placed.odb: build/$(1)/place.inputs
-	$$(call run,place,openroad -no_init -exit flow/common/place.tcl)
+	$$(call run,place,openroad -no_init -exit $(call stage_script,$(1),place))
 	@mv $$@.tmp $$@
 
 # CLOCK TREE
 build/$(1)/cts.inputs: build/$(1)/placed.odb FORCE
-	$$(call inputs,build/$(1)/placed.odb $(CTS_SCRIPTS) flow/$(1)/setup.tcl \
-	  $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/placed.odb $(call cts_scripts,$(1)) flow/$(1)/setup.tcl \
+	  $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
-	$$(call run,cts,openroad -no_init -exit flow/common/cts.tcl)
+	$$(call run,cts,openroad -no_init -exit $(call stage_script,$(1),cts))
 	@mv $$@.tmp $$@
 
 # GLOBAL ROUTE
 build/$(1)/global_route.inputs: build/$(1)/cts.odb FORCE
-	$$(call inputs,build/$(1)/cts.odb $(CTS_SCRIPTS) flow/common/global_route.tcl \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/cts.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),global_route) \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/global_route.odb: build/$(1)/global_route.inputs
-	$$(call run,global_route,openroad -no_init -exit flow/common/global_route.tcl)
+	$$(call run,global_route,openroad -no_init -exit $(call stage_script,$(1),global_route))
 	@mv $$@.tmp $$@
 
 # DETAILED ROUTE
 build/$(1)/route.inputs: build/$(1)/global_route.odb FORCE
-	$$(call inputs,build/$(1)/global_route.odb $(CTS_SCRIPTS) flow/common/route.tcl \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/global_route.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),route) \
+	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/routed.odb: build/$(1)/route.inputs
-	$$(call run,route,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/common/route.tcl)
+	$$(call run,route,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(call stage_script,$(1),route))
 	@mv $$@.tmp $$@
 
 # ECO
 # Repair on the extracted routed database, then an incremental route.
 build/$(1)/eco.inputs: build/$(1)/routed.odb FORCE
-	$$(call inputs,build/$(1)/routed.odb $(CTS_SCRIPTS) flow/common/eco.tcl \
+	$$(call inputs,build/$(1)/routed.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),eco) \
 	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
-	$$(call run,eco,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/common/eco.tcl)
+	$$(call run,eco,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(call stage_script,$(1),eco))
 	@mv $$@.tmp $$@
 
 # FILL, DATABASE AND STREAM
 # FINISH_FROM=routed finishes the routed database without the ECO, so that
 # the top can start on the partition's views before the ECO is closed.
 build/$(1)/finish.inputs: build/$(1)/$(FINISH_FROM).odb FORCE
-	$$(call inputs,build/$(1)/$(FINISH_FROM).odb $(CTS_SCRIPTS) flow/common/finish.tcl \
+	$$(call inputs,build/$(1)/$(FINISH_FROM).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),finish) \
 	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
 	@mkdir -p $$(@D)
-	$$(call run,finish,env FINISH_FROM=$(FINISH_FROM) openroad -no_init -exit flow/common/finish.tcl)
+	$$(call run,finish,env FINISH_FROM=$(FINISH_FROM) openroad -no_init -exit $(call stage_script,$(1),finish))
 	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/stream.py)
 	$$(call run,image,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/image.py)
 	@mv $$@.tmp $$@
@@ -133,16 +143,16 @@ build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
 # Each Liberty view is written in a session with its corner alone, from the
 # SDC without its driving cells, which would otherwise count into every arc.
 build/$(1)/views.inputs: build/$(1)/final/$(1).odb FORCE
-	$$(call inputs,build/$(1)/final/$(1).odb flow/common/views.tcl flow/common/abstract.tcl $(COMMON) \
+	$$(call inputs,build/$(1)/final/$(1).odb $(call stage_script,$(1),views) $(call stage_script,$(1),abstract) $(COMMON) \
 	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/views/$(1).lef: build/$(1)/views.inputs
 	@mkdir -p $$(@D)/constraints
 	@for file in constraints/*; do sed '/^set_driving_cell/d' $$$$file > $$(@D)/$$$$file; done
-	$$(call run,views_slow,env CORNER=slow openroad -no_init -exit flow/common/views.tcl)
-	$$(call run,views_fast,env CORNER=fast openroad -no_init -exit flow/common/views.tcl)
-	$$(call run,views_typical,env CORNER=typical openroad -no_init -exit flow/common/views.tcl)
-	$$(call run,abstract,openroad -no_init -exit flow/common/abstract.tcl)
+	$$(call run,views_slow,env CORNER=slow openroad -no_init -exit $(call stage_script,$(1),views))
+	$$(call run,views_fast,env CORNER=fast openroad -no_init -exit $(call stage_script,$(1),views))
+	$$(call run,views_typical,env CORNER=typical openroad -no_init -exit $(call stage_script,$(1),views))
+	$$(call run,abstract,openroad -no_init -exit $(call stage_script,$(1),abstract))
 	@mv $$@.tmp $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) views-$(1)
