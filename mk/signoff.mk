@@ -25,3 +25,39 @@ check-flat-timing:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL: $$failed of 4 sessions failed"; fi; \
 	test $$failed -eq 0
+
+# SIGN-OFF RUNS
+signoff-run-%:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+# MAKE SIGNOFF
+# Every level is built to GDS, the ECO included, and each sign-off run and
+# project check follows. Each step runs even when an earlier one failed, and
+# the summary counts them. The top's steps take the partition's views as they
+# stand, so that a failed partition is not built a second time.
+SIGNOFF_LOGS := build/make_signoff
+SIGNOFF_STEPS := views-spb_part signoff-run-spb_part finish-spb signoff-run-spb \
+  check-flat-timing check-scan-spb_part check-scan-spb check-xprop \
+  check-targets-spb_part check-targets-spb check-ir-levels
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); set -o pipefail; passed=0; failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  case $$step in views-spb_part) held="";; *) held="-o $(VIEW_TARGET_spb)";; esac; \
+	  if $(MAKE) --no-print-directory $$step FINISH_FROM=eco $$held \
+	       SCAN_DB='build/$$(BLOCK)/final/$$(BLOCK).odb' 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then \
+	    passed=$$((passed + 1)); state=passed; \
+	  else \
+	    failed=$$((failed + 1)); state=FAILED; \
+	  fi; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$step.log | tail -1); \
+	  echo "=== $$step $$state $$verdict"; \
+	  summary="$$summary$$(printf '%-24s %-7s %s' $$step $$state "$$verdict")\n"; \
+	done; \
+	echo "=== summary"; \
+	printf '%b' "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

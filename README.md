@@ -53,7 +53,7 @@ markers), GDS and hand-off views, the top's clock tree and routing, flat
 timing, IR drop, the partition's clock skew of 253 ps, the crossbar select
 fan-out at the top, the reset-pin input delay in the top SDC, coverage,
 five surviving mutants listed in runs/bench-1.rst, and the arbiter-hold
-case R4 of doc/design_review.rst. `make signoff` does not exist yet.
+case R4 of doc/design_review.rst.
 
 ## Documents
 
@@ -88,9 +88,87 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make check-targets-spb_part` | SLVT share of the final partition's cells (at most 28%, fill, decap and taps left out) and utilization of the placed partition (54% when rounded) |
 | `make check-targets-spb` | SLVT share of the top's own cells, then the top's floorplan check (outline, channels, pin order, partition pin sides, layers), both on the final top database |
+| `make check-flat-timing` | flat timing of both levels from the sign-off outputs, four sessions (see below) |
+| `make signoff` | every level built to GDS, both sign-off runs and every project check (see below) |
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 
 The three target checks take other inputs from `TARGETS_ODB`,
 `TARGETS_PLACED_ODB`, `IR_PART_REPORT` and `IR_TOP_REPORT`.
+
+## Flat timing
+
+Sign-off times the top against the partition's Liberty view, so the paths
+across the partition pins are judged only against the budgets. The flat run
+times them as built. `make check-flat-timing` runs scripts/flat_timing.tcl in
+OpenSTA once for each mode (func, shift) and corner (SS, FF). Each session
+reads the kit's Liberty for its corner and the typical-only SRAM view, both
+levels' final netlists as sign-off writes them
+(build/signoff/spb_part/layout/final.v and build/signoff/spb/layout/final.v)
+and links `spb` with every copy of `spb_part` as its netlist. The top's SPEF
+is then read, and the partition's SPEF once for each copy (`read_spef -path
+u_part0` and so on). Only the top's SDC is read, with the clock tree taken as
+built, so budgets count from the mean clock arrival as in sign-off. No
+partition SDC is read, and the derates (5% early and late on cells and nets,
+10% on the SRAMs) come from constraints/spb_environment.tcl.
+
+A session passes when every check below passes. A missing or unreadable
+file, a crash or a missing verdict line fails it.
+
+| check | rule |
+|---|---|
+| link | four copies of `spb_part`, each linked to its netlist |
+| spef | the top's file and the partition's file for each copy read without error |
+| annotation | no driver with loads unannotated or partly annotated, at the top and in each copy |
+| check_setup | no warning, unconstrained endpoints counted |
+| setup | worst slack at least 0 at SS (at FF it is reported only) |
+| hold | worst slack at least 0 at SS and FF |
+| port register clocks (func) | every register on a path through a partition pin, inside the copy or at the top, within 5% of the core_clk period or 30 ps (whichever is larger) of the mean arrival over all core_clk registers of both levels |
+
+Each session writes build/checks/flat/MODE_CORNER/ with sta.log (the PASS,
+FAIL and NOTE lines), check_setup.rpt, annotation.rpt, setup.rpt, hold.rpt,
+boundary_setup.rpt and boundary_hold.rpt (worst paths through partition
+pins) and, in func mode, port_registers.rpt. The NOTE lines give each
+level's insertion delay (mean clock latency).
+
+Notes:
+
+- The kit's clock gates have a falling arc whose condition makes OpenSTA
+  disable the default arc when SE is held at 1. In shift mode every register
+  behind a gate would then be untimed. The script reads run-time copies of
+  the sequential Liberty without that condition, as sign-off does.
+- In OpenSTA the SDC's mean arrival also counts the 18 SRAM clock pins,
+  which sign-off leaves out. The port register check leaves them out.
+- `FLAT_PART_DIR` and `FLAT_TOP_DIR` point the script at other sign-off
+  outputs. One session runs with `FLAT_MODE`, `FLAT_CORNER` and `FLAT_OUT`
+  set and `sta -no_init -exit scripts/flat_timing.tcl`.
+  `FLAT_EXTRA_UNCERTAINTY` (ps) raises the setup uncertainty and serves only
+  to show the check failing.
+
+## Full sign-off run
+
+`make signoff` rebuilds both levels and judges them. It runs outside CI and
+takes hours. The steps, in order:
+
+| step | what it does |
+|---|---|
+| `views-spb_part` | partition flow through the ECO, finish (GDS) and hand-off views |
+| `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
+| `finish-spb` | top flow through the ECO and finish (GDS) |
+| `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
+| `check-flat-timing` | flat timing of both levels |
+| `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
+| `check-xprop` | four-state reset check |
+| `check-targets-spb_part`, `check-targets-spb`, `check-ir-levels` | targets that the command does not measure |
+
+Each step runs even when an earlier one failed, and the summary lists every
+step with its state and counts them. The target fails when any step fails.
+The top's steps take the partition's views as they stand (`make -o`), so a
+failed partition is not built a second time inside a top step. The scan
+checks are pointed at build/BLOCK/final/BLOCK.odb, never at the placed
+database, and read build/BLOCK/scan_chains.txt. A `signoff run` that ends in
+SIGNOFF OPEN exits 0 and counts as passed, so the summary prints each run's
+verdict line beside its step. The design is signed off only when both runs
+print SIGNOFF PASS and every step passes. Step logs are kept in
+build/make_signoff/.
