@@ -2126,6 +2126,23 @@ module spb_tb;
     expect_register(ADDR_CTRL, CTRL_RESET, "CTRL after unmapped writes");
     check_fault("FAULT after unmapped writes");
 
+    // every register offset with one word address bit inverted, where that
+    // gives an unmapped offset
+    for (int word = 0; word < 16; word++) begin
+      if (!mapped(12'(4 * word))) continue;
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        logic [11:0] alias_addr;
+        alias_addr = 12'(4 * word) ^ (12'd4 << bit_index);
+        if (mapped(alias_addr)) continue;
+        axi_read(alias_addr, data, resp);
+        axi_write(alias_addr, 32'hFFFF_FFFF, 4'hF, resp);
+        if (resp != RESP_SLVERR) error($sformatf("write of %03h gave response %0d", alias_addr, resp));
+      end
+    end
+    expect_register(ADDR_CTRL, CTRL_RESET, "CTRL after writes to aliases");
+    check_fault("FAULT after writes to aliases");
+    check_counters("counters after writes to aliases");
+
     // CTRL byte strobes
     write_register(ADDR_CTRL, 32'hFFFF_FFF8);
     expect_register(ADDR_CTRL, 32'd0, "CTRL cleared");
