@@ -280,6 +280,7 @@ module spb_tb;
   event  cycle_done;
   int    errors;
   bit    checks_on;
+  bit    lockstep_on;      // the four neighbours are driven alike
   int    watchdog_limit;
   int    last_progress;
 
@@ -1304,6 +1305,21 @@ module spb_tb;
       error("read data changed before it was taken");
     if (last_sample.bvalid && !axi_bready && now_sample.bvalid && now_sample.bresp != last_sample.bresp)
       error("write response changed before it was taken");
+    // Every op goes to all four partitions in one cycle and the shuffle
+    // returns reach them together, so copies of one block driven alike must
+    // release and request alike.
+    if (lockstep_on && !top_reset && !part_reset) begin
+      for (int p = 1; p < PARTITIONS; p++) begin
+        if (now_sample.rel_valid[p] != now_sample.rel_valid[0]
+            || (now_sample.rel_valid[p] && now_sample.rel_tag[p] != now_sample.rel_tag[0]))
+          error($sformatf("partition %0d release %0b/%02h differs from partition 0's %0b/%02h", p, now_sample.rel_valid[p],
+                          now_sample.rel_tag[p], now_sample.rel_valid[0], now_sample.rel_tag[0]));
+        if (now_sample.out_valid[p] != now_sample.out_valid[0]
+            || (now_sample.out_valid[p] && now_sample.out_tag[p] != now_sample.out_tag[0]))
+          error($sformatf("partition %0d request %0b/%03h differs from partition 0's %0b/%03h", p, now_sample.out_valid[p],
+                          now_sample.out_tag[p], now_sample.out_valid[0], now_sample.out_tag[0]));
+      end
+    end
     if (cycle > watchdog_limit) begin
       error($sformatf("watchdog: run longer than %0d cycles", watchdog_limit));
       $finish;
@@ -1677,6 +1693,20 @@ module spb_tb;
     expect_register(ADDR_FILLS, count_fills, what);
   endtask
 
+  // The partitions see the same ops in the same cycles, so with their
+  // neighbours driven alike their bank waits must count alike.
+  task automatic check_bank_waits(input string what, input bit nonzero);
+    logic [31:0] data, first_count;
+    logic [1:0]  resp;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      axi_read(ADDR_BANK_WAIT + 12'(4 * p), data, resp);
+      $display("%s: BANK_WAIT%0d %0d %s", test_name, p, data, what);
+      if (p == 0) first_count = data;
+      else if (data != first_count) error($sformatf("BANK_WAIT%0d %0d, BANK_WAIT0 %0d %s", p, data, first_count, what));
+      if (nonzero && data == 32'd0) error($sformatf("BANK_WAIT%0d stayed 0 %s", p, what));
+    end
+  endtask
+
   task automatic clear_counters();
     write_register(ADDR_OPS, 32'd0);
     write_register(ADDR_FMAS, 32'd0);
@@ -1917,6 +1947,29 @@ module spb_tb;
           store(w, 21);
         end
       end
+    end
+    drain(8000);
+
+    // shuffles among FMAs, loads and stores, each kind writing its own
+    // bank, so that releases of every kind meet in one cycle
+    for (int w = 0; w < WARPS; w++) begin
+      load(w, 2, small_values(-30, 30));
+      load(w, 3, small_values(-30, 30));
+    end
+    drain(3000);
+    for (int i = 0; i < 400; i++) begin
+      op_t o;
+      warp = $urandom_range(WARPS - 1);
+      case ($urandom_range(3))
+        0: o = make_shfl(warp, 1 + 4 * $urandom_range(1, 7), sources[$urandom_range(3)], 3'($urandom_range(5)),
+                         5'($urandom), 5'($urandom));
+        1: o = make_load(warp, 2 + 4 * $urandom_range(1, 7), 2, small_values(-30, 30));
+        2: o = make_fma(OP_FFMA, warp, 3 + 4 * $urandom_range(1, 7), 2, 3, 2, 2'b00, 0, 1'($urandom), 1'($urandom));
+        default: o = make_store(warp, 3, 4 * $urandom_range(1, 7));
+      endcase
+      o.not_before = cycle + $urandom_range(4);
+      issue(o);
+      while (program_queue.size() > 1) @(cycle_done);
     end
     drain(8000);
   endtask
@@ -2242,10 +2295,7 @@ module spb_tb;
     for (int w = 0; w < WARPS; w++) load(w, 8, small_values(-9, 9));
     for (int i = 0; i < 24; i++) issue(make_fma(OP_FFMA, i % WARPS, 13 + 4 * (i / WARPS), 8, 8, 8, 2'b00, 0, 1'b0, 1'b0));
     drain(2000);
-    for (int p = 0; p < PARTITIONS; p++) begin
-      axi_read(ADDR_BANK_WAIT + 12'(4 * p), data, resp);
-      if (data == 32'd0) error($sformatf("BANK_WAIT%0d stayed 0 with every source in one bank", p));
-    end
+    check_bank_waits("with every source in one bank", 1'b1);
 
     // reads and writes together, with early offers that must wait for responses
     axi_early_offer = 1'b1;
@@ -2517,12 +2567,7 @@ module spb_tb;
     $display("workload: FMA phase %0d, shuffle phase %0d warp instructions per 1000 cycles", rate_fma, rate_shuffle);
     $display("FIGURE warp_instr_per_kcycle %0d", rate);
     $display("FIGURE shuffle_latency_cycles %0d", worst_shuffle_latency[2]);
-    for (int p = 0; p < PARTITIONS; p++) begin
-      logic [31:0] data;
-      logic [1:0]  resp;
-      axi_read(ADDR_BANK_WAIT + 12'(4 * p), data, resp);
-      $display("workload: BANK_WAIT%0d %0d", p, data);
-    end
+    check_bank_waits("after both phases", 1'b0);
     if (rate < THROUGHPUT_GOAL) error($sformatf("throughput %0d below %0d", rate, THROUGHPUT_GOAL));
     if (worst_shuffle_latency[2] > SHUFFLE_LATENCY_GOAL)
       error($sformatf("shuffle latency %0d above %0d", worst_shuffle_latency[2], SHUFFLE_LATENCY_GOAL));
@@ -2773,6 +2818,7 @@ module spb_tb;
     checked_threads = 0;
     for (int i = 0; i < 16; i++) accepted[i] = 0;
     checks_on = 1'b0;
+    lockstep_on = 1'b0;
     watchdog_limit = 200000;
     last_progress = 0;
     next_id = 0;
@@ -2932,6 +2978,8 @@ module spb_tb;
       traffic_process();
     join_none
     start_up();
+    lockstep_on = test_name == "fma" || test_name == "shuffle" || test_name == "const" || test_name == "axi"
+                  || test_name == "workload";
     case (test_name)
       "fma":        test_fma();
       "shuffle":    test_shuffle();
