@@ -2658,9 +2658,17 @@ module spb_tb;
     return -1;
   endfunction
 
+  // An op no longer on the bench's books is complete.
+  function automatic bit op_released(input int id, input int p);
+    if (ops.exists(id)) return ops[id].released[p];
+    foreach (program_queue[i])
+      if (program_queue[i].id == id) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic test_linkloss();
     logic [31:0][31:0] values;
-    int   start;
+    int   start, held_id;
 
     for (int w = 0; w < 4; w++)
       for (int r = 0; r < 32; r += 4) load(w, r, small_values(-50, 50));
@@ -2773,6 +2781,106 @@ module spb_tb;
     check_fault("FAULT after stray returns");
     write_register(ADDR_FAULT, 32'h1FF);
     check_return_credits("after stray returns");
+
+    // An LD and an ST that have sent nothing when the links go wait, and
+    // then run from beat 0 with nothing lost.
+    load(0, 20, small_values(-9, 9));
+    drain(2000);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      l1_credit_budget[p] = 0;
+      l1_up[p] = 1'b0;
+    end
+    wait_cycles(4);
+    for (int p = 0; p < PARTITIONS; p++) l1_up[p] = 1'b1;
+    wait_links();
+    load(1, 24, small_values(-9, 9));
+    issue(make_store(2, 4, 8));
+    wait_cycles(40);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (sent_beats(1, 24, p) != 0) error($sformatf("partition %0d sent %0d beats of a load without credits", p, sent_beats(1, 24, p)));
+    for (int p = 0; p < PARTITIONS; p++) l1_up[p] = 1'b0;
+    wait_cycles(3);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      l1_up[p] = 1'b1;
+      l1_credit_budget[p] = -1;
+    end
+    wait_links();
+    drain(2000);
+    check_fault("FAULT after a link loss with only waiting ops");
+    store(1, 24);
+    drain(2000);
+
+    // A store cancelled in partition 1 after two beats of rb, so that its
+    // collector was last granted the bank of rb in mid-source. Every access
+    // behind it at that bank must still be served: an FFMA while the store
+    // waits for credits, then an LD that had sent nothing and an FFMA in
+    // the freed collector, together after the loss.
+    load(3, 2, small_values(-9, 9));
+    load(3, 7, small_values(-9, 9));
+    load(5, 23, small_values(-9, 9));
+    for (int w = 4; w < 7; w += 2) begin
+      load(w, 3, small_values(-9, 9));
+      load(w, 7, small_values(-9, 9));
+      load(w, 11, small_values(-9, 9));
+      load(w, 15, small_values(-9, 9));
+    end
+    drain(3000);
+    l1_credit_budget[1] = 0;
+    neighbour_reset(1, 4);
+    l1_credit_budget[1] = 6;
+    wait_links();
+    issue(make_store(3, 2, 7));
+    start = cycle;
+    while (sent_beats(3, 7, 1) != 6 && cycle < start + 200) @(cycle_done);
+    wait_cycles(10);
+    if (sent_beats(3, 7, 1) != 6)
+      error($sformatf("partition 1 sent %0d beats of the store with six credits", sent_beats(3, 7, 1)));
+    held_id = next_id;
+    issue(make_fma(OP_FFMA, 4, 13, 3, 11, 15, 2'b00, 0, 1'b0, 1'b0));
+    start = cycle;
+    while (!op_released(held_id, 1) && cycle < start + 300) @(cycle_done);
+    if (!op_released(held_id, 1) || sent_beats(3, 7, 1) != 6)
+      error("partition 1 did not complete an FFMA at the bank of a waiting store's rb");
+    $display("linkloss: FFMA behind the waiting store released by partition 1 %0d cycles after it was queued", cycle - start);
+    issue(make_load(5, 19, 23, small_values(-9, 9)));
+    issue(make_fma(OP_FFMA, 6, 14, 3, 7, 11, 2'b00, 0, 1'b1, 1'b0));
+    wait_cycles(20);
+    if (sent_beats(5, 19, 1) != 0) error("partition 1 sent a beat of the LD queued behind the waiting store");
+    l1_credit_budget[1] = -1;
+    neighbour_reset(1, 3);
+    wait_links();
+    drain(3000);
+    check_fault("FAULT after losing a store with its bank held");
+    if (!fault_expected[FAULT_LOST + 1]) error("bench scenario lost no store in partition 1");
+    write_register(ADDR_FAULT, 32'h4);
+    store(4, 13);
+    store(5, 19);
+    store(6, 14);
+    drain(2000);
+
+    // Neighbours that break the link rule return a beat of a lost load while
+    // the partition may still hold the load. No outstanding load matches it,
+    // so it is dropped as a stray. Partition p gets a beat of the load issued
+    // (5+p)th, since the latest loads are the ones a partition can still
+    // hold once the link is back.
+    for (int p = 0; p < PARTITIONS; p++) l1_return_budget[p] = 0;
+    for (int i = 0; i < MAX_LOADS; i++) load(7, 1 + 4 * i, small_values(-9, 9));
+    start = cycle;
+    while (sent_beats(7, 29, 3) != 4 && cycle < start + 300) @(cycle_done);
+    wait_cycles(8);
+    for (int p = 0; p < PARTITIONS; p++) l1_up[p] = 1'b0;
+    wait_cycles(2);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      l1_strays[p].push_back({3'd7, 5'(17 + 4 * p), 2'(p)});
+      l1_up[p] = 1'b1;
+      l1_return_budget[p] = -1;
+    end
+    wait_links();
+    drain(2000);
+    check_fault("FAULT after returns of lost loads");
+    if (fault_expected[8:5] != 4'hF) error("bench scenario sent no stray beat to some partition");
+    write_register(ADDR_FAULT, 32'h1FF);
+    check_return_credits("after returns of lost loads");
 
     // a core reset with loads held at the neighbours
     for (int p = 0; p < PARTITIONS; p++) l1_hold[p] = 1'b1;
