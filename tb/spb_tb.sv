@@ -2841,7 +2841,8 @@ module spb_tb;
     while (!op_released(held_id, 1) && cycle < start + 300) @(cycle_done);
     if (!op_released(held_id, 1) || sent_beats(3, 7, 1) != 6)
       error("partition 1 did not complete an FFMA at the bank of a waiting store's rb");
-    $display("linkloss: FFMA behind the waiting store released by partition 1 %0d cycles after it was queued", cycle - start);
+    else
+      $display("linkloss: FFMA at the waiting store's bank released by partition 1 %0d cycles after it was queued", cycle - start);
     issue(make_load(5, 19, 23, small_values(-9, 9)));
     issue(make_fma(OP_FFMA, 6, 14, 3, 7, 11, 2'b00, 0, 1'b1, 1'b0));
     wait_cycles(20);
