@@ -27,10 +27,10 @@ ci-xprop:
 	$(MAKE) --no-print-directory check-xprop
 
 ci-signoff-part:
-	signoff run signoff/spb_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_part
+	signoff run signoff/spb_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_part
 
 ci-signoff-top:
-	signoff run signoff/spb.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_top
+	signoff run signoff/spb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_top
 
 ci-flow-part: place-spb_part
 
