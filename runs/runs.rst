@@ -89,3 +89,13 @@ estimate.
      - not run
      - 342.1 x 256.5 um die
      - top-place-1.rst
+   * - bench-2
+     - spb, spb_part
+     - bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 100% lines and branches; mutants 29 of 30 (spb), 27 of 30 (spb_part)
+     - bench-2.rst
