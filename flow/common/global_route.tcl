@@ -31,7 +31,12 @@ for { set round 0 } { $round < 2 } { incr round } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+  # OpenROAD can stop inside an incremental maze route (GRT-0183, heap
+  # underflow on a clock net). Every net is then routed again from scratch.
+  if { [catch { global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt } message] } {
+    utl::warn FLW 401 "Incremental global route failed ($message), routing every net again."
+    global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt
+  }
   estimate_parasitics -global_routing
   report_stage global_route_round$round
 }

@@ -52,5 +52,8 @@ set hold_margin 8
 
 # ROUTING
 set signal_layers {M2 M6}
-set clock_layers {M4 M6}
+# Clock nets take every signal layer. Held to M4 and above, leaf nets
+# detoured round the bank pins and the via stacks, and flops of one leaf
+# net came 70 ps apart at FF after global routing.
+set clock_layers {M2 M6}
 set routing_adjustment 0.25
