@@ -152,7 +152,10 @@ Scan
 ----
 
 Every flip-flop except the synchronizer stages is replaced by SDFHx1 after
-floorplanning and stitched by location after global placement. Each
+floorplanning and stitched by location after global placement. Inside each
+chain's band the flops behind one clock gate are visited together, so that
+almost every shift path stays inside one branch of the clock tree and needs
+no hold buffer. Each
 partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and the
 top's own logic four more, so the top has 20 chains. SDFHx1 has only an
 inverted output, so each chain inverts at every stage; the scan shift test
@@ -192,6 +195,25 @@ the two east partitions MY, so one pin plan serves all four.
   edge. Each bank's pin edge keeps room for its hold buffers.
 - The south partitions' load-store wiring runs north through the spine on
   M5 and M7, buffered in the spine.
+
+Sizes at RTL freeze
+-------------------
+
+The RTL is frozen from commit a603faf on. The partition's core is sized for
+54% utilization (cells, taps and banks over the core) on the placed scan
+netlist, which measures 53.8% (``make check-floorplan``). The die of each
+level follows.
+
+==========  =================  =================  ==========
+level       core (um)          die (um)           die area
+==========  =================  =================  ==========
+spb_part    140.022 x 108.540  142.182 x 110.700  15,740 um2
+spb         339.984 x 254.340  342.144 x 256.500  87,760 um2
+==========  =================  =================  ==========
+
+The top's die is two partition widths, the 45.36 um spine and two 6 um side
+gaps, rounded up to 0.432 um, and its height is three quarters of that width
+on the row grid. The three horizontal channels are then 11.70 um each.
 
 Layers and power
 ----------------

@@ -10,10 +10,9 @@ collectors and a load-store port to its L1 neighbor.
 
 ![top placement](runs/spb_layout.png)
 
-**Status: not signed off.** RTL, testbench, constraints and the flow through
-the partition's global route and the top's placement are in place. Detailed
-routing did not converge, so there is no GDS and no whole sign-off run at
-either level yet. RTL freeze has not been declared.
+**Status: not signed off.** RTL freeze is declared from commit a603faf on:
+later RTL changes need a reason from a report, a review or a failing test.
+The die of each level is given in doc/plan.rst, "Sizes at RTL freeze".
 
 ## Targets and results
 
