@@ -252,8 +252,11 @@ specification alone.
      - The arbiter's hold has no stated end when a source is cancelled on
        link loss, and two collectors could each take a hold on one bank.
      - minor
-     - Open: not yet checked against the RTL.
-     - none yet
+     - No change: the holder keeps only first place in the round-robin,
+       so a holder that no longer asks blocks nothing, and every other
+       access at the bank is served while it waits and after its source
+       is cancelled.
+     - ``test=linkloss`` (runs/bench-2.rst, "Review case R4")
    * - R5
      - The partition port table described ``op_valid`` as a register
        output; it is the top's issue gate, combinational from the four
