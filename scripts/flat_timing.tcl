@@ -354,6 +354,7 @@ proc clock_cells { pins } {
 step ports
 set file [open $out_dir/port_registers.rpt w]
 puts $file [format "%-10s %-8s %9s %9s %9s %6s  %s" copy side min_ps max_ps worst_ps count worst_register]
+set listing {}
 foreach copy $copy_names {
   set inputs [get_pins -filter "direction == input" $copy/*]
   set outputs [get_pins -filter "direction == output" $copy/*]
@@ -384,6 +385,7 @@ foreach copy $copy_names {
     set worst_offset -1
     dict for {name time} $times {
       set offset [expr { abs($time - $mean) }]
+      lappend listing [list $offset $copy $side $name $time]
       if { $offset > $worst_offset } {
         set worst_offset $offset
         set worst_name $name
@@ -394,6 +396,14 @@ foreach copy $copy_names {
     verdict [expr { $worst_offset <= $bound }] $label \
       "$count registers from [ps $lowest] to [ps $highest] ps, worst [ps $worst_offset] ps from the mean ($worst_name)"
   }
+}
+
+# EVERY PORT REGISTER
+puts $file ""
+puts $file [format "%-10s %-8s %9s %9s  %s" copy side arrival_ps offset_ps register]
+foreach entry [lsort -real -decreasing -index 0 $listing] {
+  lassign $entry offset copy side name time
+  puts $file [format "%-10s %-8s %9s %9s  %s" $copy $side [ps $time] [ps [expr { $time - $mean }]] $name]
 }
 close $file
 

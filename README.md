@@ -128,8 +128,17 @@ file, a crash or a missing verdict line fails it.
 Each session writes build/checks/flat/MODE_CORNER/ with sta.log (the PASS,
 FAIL and NOTE lines), check_setup.rpt, annotation.rpt, setup.rpt, hold.rpt,
 boundary_setup.rpt and boundary_hold.rpt (worst paths through partition
-pins) and, in func mode, port_registers.rpt. The NOTE lines give each
-level's insertion delay (mean clock latency).
+pins) and, in func mode, port_registers.rpt with the arrival of every port
+register. The NOTE lines give each level's insertion delay (mean clock
+latency).
+
+The script has not yet run on sign-off outputs. It was run on stand-ins: the
+partition's clock-tree database and the top's placed database, each written
+out as a netlist with placement-estimated SPEF. Those runs linked the four
+copies, read the SPEF per copy and passed the annotation and check_setup
+checks in all four sessions. Their slack and clock figures describe nothing,
+since the top had no clock tree yet. Without the partition's SPEF, the same
+run failed the spef and annotation checks of every copy.
 
 Notes:
 
