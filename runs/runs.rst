@@ -99,3 +99,73 @@ estimate.
      - n/a
      - 100% lines and branches; mutants 29 of 30 (spb), 27 of 30 (spb_part)
      - bench-2.rst
+   * - cts-2
+     - spb_part
+     - clock tree
+     - not read
+     - not read
+     - 7,021 hold buffers
+     - n/a
+     - not run
+     - n/a
+     - part-route-2.rst
+   * - cts-3
+     - spb_part
+     - clock tree
+     - +0.5
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - not run
+     - 367 hold buffers
+     - part-route-2.rst
+   * - grt-2
+     - spb_part
+     - global route, stopped by GRT-0183
+     - -84.8
+     - -242
+     - -65.7 (FF)
+     - 0
+     - not run
+     - clock layers M4-M6
+     - part-route-2.rst
+   * - grt-3
+     - spb_part
+     - global route, stopped
+     - -70.8 (initial)
+     - -4,368
+     - -109.8 (FF, initial)
+     - 0
+     - not run
+     - M2 0.5, M3 0.4 adjustment
+     - part-route-2.rst
+   * - grt-4
+     - spb_part
+     - global route
+     - -3.2
+     - -3.2
+     - +2.8 (FF)
+     - 0
+     - not run
+     - 8,684 um2 cells, 57%, SLVT 1.1%
+     - part-route-2.rst
+   * - drt-3
+     - spb_part
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,323 router markers after iteration 4
+     - as grt-4
+     - part-route-2.rst
+   * - grt-5
+     - spb_part
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - not cleared in 61 iterations
+     - not run
+     - 0.5 adjustment on every layer
+     - part-route-2.rst
