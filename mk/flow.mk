@@ -133,7 +133,7 @@ build/$(1)/finish.inputs: build/$(1)/$(FINISH_FROM).odb FORCE
 	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D)/logs
 	$$(call run,finish,env FINISH_FROM=$(FINISH_FROM) openroad -no_init -exit $(call stage_script,$(1),finish))
 	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/stream.py)
 	$$(call run,image,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/image.py)
@@ -147,7 +147,7 @@ build/$(1)/views.inputs: build/$(1)/final/$(1).odb FORCE
 	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/views/$(1).lef: build/$(1)/views.inputs
-	@mkdir -p $$(@D)/constraints
+	@mkdir -p $$(@D)/constraints $$(@D)/logs
 	@for file in constraints/*; do sed '/^set_driving_cell/d' $$$$file > $$(@D)/$$$$file; done
 	$$(call run,views_slow,env CORNER=slow openroad -no_init -exit $(call stage_script,$(1),views))
 	$$(call run,views_fast,env CORNER=fast openroad -no_init -exit $(call stage_script,$(1),views))

@@ -101,3 +101,33 @@ not clear its overflow in 61 congestion iterations at 54% utilization, and
 the run was stopped. The next attempt should find where the markers lie
 (the router's report of a finished run) before it changes the placement or
 the adjustments.
+
+First GDS (drt-4)
+-----------------
+
+To reach a GDS and a first sign-off run in the session, detailed routing of
+grt-4 was run again by hand with ``-droute_end_iter 2`` (a copy of
+flow/common/route.tcl writing build/spb_part/routed_dirty.odb), which ran
+iterations 0 to 2 in 60 minutes and stopped with 7,231 router markers. The
+finish and view stages then ran on it with ``FINISH_FROM=routed_dirty``,
+without the ECO. The layout picture is runs/spb_part_layout.png.
+
+=====================  ============  =========  =========
+stage                  setup SS      hold SS    hold FF
+=====================  ============  =========  =========
+finish, extracted      -23.3 ps      +10.8 ps   -6.9 ps
+=====================  ============  =========  =========
+
+These figures are the flow's own (one extraction, both corners loaded in
+one session), and they rest on the SRAMs' typical-only model, so they are
+estimates. The finish stage also needed fillers of every threshold flavour
+(DPL-0050 with the R fillers alone).
+
+The picture shows the cause of the slow detailed routing. The west banks'
+pins face the channel between the bank columns, so every net of those two
+banks crosses the east column on M6, the only free horizontal layer over a
+bank, and drops to the channel's cells through M5 to M2 at its edge. The
+band of M6 over the east column and the via stacks at its edges are where
+the router's markers gather. The next floorplan should let no bank's nets
+cross another bank, for example by facing both columns' pins into a wider
+channel that holds the bank logic, or by placing the two columns apart.

@@ -15,6 +15,9 @@ source flow/common/scan_timing.tcl
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to
 # the wires above them.
+# The placer fills each threshold flavour's implant with that flavour's
+# fillers, so every flavour's are listed.
+set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 filler_placement $fill_cells
 check_placement
 global_connect
