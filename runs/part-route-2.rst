@@ -127,7 +127,8 @@ The picture shows the cause of the slow detailed routing. The west banks'
 pins face the channel between the bank columns, so every net of those two
 banks crosses the east column on M6, the only free horizontal layer over a
 bank, and drops to the channel's cells through M5 to M2 at its edge. The
-band of M6 over the east column and the via stacks at its edges are where
-the router's markers gather. The next floorplan should let no bank's nets
+router's report (route_dirty_drc.rpt) puts 4,964 of the 7,231 markers
+between x = 60 and 80 um, just east of the east column's pin edge at about
+53 um, where those nets and the east banks' own pin nets meet. The next floorplan should let no bank's nets
 cross another bank, for example by facing both columns' pins into a wider
 channel that holds the bank logic, or by placing the two columns apart.
