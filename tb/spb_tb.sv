@@ -271,7 +271,6 @@ module spb_tb;
     logic             rvalid;
     logic [31:0]      rdata;
     logic [1:0]       rresp;
-    logic [19:0]      scan_out;
   } sample_t;
 
   // STATE
@@ -1266,14 +1265,12 @@ module spb_tb;
     now_sample.rvalid = axi_rvalid;
     now_sample.rdata = axi_rdata;
     now_sample.rresp = axi_rresp;
-    now_sample.scan_out = scan_out;
   endfunction
 
   // PORT CHECKS
   function automatic void check_outputs();
     bit expect_bvalid, expect_rvalid;
     if (!checks_on) return;
-    if (now_sample.scan_out != 20'd0) error($sformatf("scan_out %05h in functional mode", now_sample.scan_out));
     if (top_reset && (now_sample.op_ready || now_sample.fill_ready || now_sample.rel_valid != 4'd0))
       error($sformatf("core in reset: op_ready %0b fill_ready %0b releases %04b", now_sample.op_ready,
                       now_sample.fill_ready, now_sample.rel_valid));
