@@ -132,3 +132,29 @@ between x = 60 and 80 um, just east of the east column's pin edge at about
 53 um, where those nets and the east banks' own pin nets meet. The next floorplan should let no bank's nets
 cross another bank, for example by facing both columns' pins into a wider
 channel that holds the bank logic, or by placing the two columns apart.
+
+Sign-off run of drt-4
+---------------------
+
+``signoff run signoff/spb_part.toml --record`` on the first GDS ended in
+SIGNOFF FAIL with 19 checks passed (gate simulation, equivalence,
+crossings, power, coverage, mutants, timing constraints and exceptions
+among them) and these failed, each now a row of signoff/pending::
+
+    FAIL  structure    33 unread inputs not listed under [[allow]]
+    FAIL  routing      6,306 router markers
+    FAIL  drc          275 markers in rules that stock blocks do not break
+    FAIL  lvs          299 shorts
+    FAIL  slack        setup -23.3 ps at SS, hold -27.5 ps at FF
+    FAIL  clocks       clock pin slew 143 ps at TT (at most 60), 124 of 6,431 pins
+    FAIL  electrical   slew 383 ps (at most 320) on 86 pins at SS
+    FAIL  ir           VSS 1.71%, VDD 1.37% (at most 1%)
+
+The first run of the same database failed gate simulation and the
+workload power run too, on a bench check that held ``scan_out`` at zero in
+functional mode, which the interface does not require and the stitched
+chains break. The check was removed and the second run passed both.
+Power at the workload is 23.0 mW, of which sign-off counts 15.0 mW as
+macro power at the four banks (estimate). The scan shift check passed
+on the final database: four chains of 1,607 and 1,608 stages, 0 of 160
+bits wrong in each.

@@ -169,3 +169,13 @@ estimate.
      - not run
      - 0.5 adjustment on every layer
      - part-route-2.rst
+   * - drt-4
+     - spb_part
+     - GDS and sign-off run, detailed route stopped after three iterations
+     - -23.3 (sign-off, SS)
+     - -44.2 (flow, SS)
+     - -27.5 (sign-off, FF)
+     - 0
+     - 6,306 router markers, 275 DRC markers beyond stock, 299 LVS shorts
+     - 5,812 um2 cells, 53.8% placed, SLVT 1.1%
+     - part-route-2.rst

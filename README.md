@@ -8,51 +8,68 @@ partition (`spb_part`) four times. Each partition has two IEEE 754 binary32
 FMA lanes, a quarter of every register in four 256x64 banks, two operand
 collectors and a load-store port to its L1 neighbor.
 
-![top placement](runs/spb_layout.png)
+![partition layout, first GDS](runs/spb_part_layout.png)
 
 **Status: not signed off.** RTL freeze is declared from commit a603faf on:
-later RTL changes need a reason from a report, a review or a failing test.
-The die of each level is given in doc/plan.rst, "Sizes at RTL freeze".
+later RTL changes need a reason from a report, a review or a failing test
+(438767e, the crossbar's gathers, came from the top's global-route overflow).
+The die of each level is given in doc/plan.rst, "Sizes at RTL freeze". The
+partition has reached GDS once, on a detailed route that was stopped after
+three iterations, and has had one whole sign-off run (SIGNOFF FAIL, every
+failed check listed in signoff/pending). The top has no routed database and
+no sign-off run yet.
 
 ## Targets and results
 
-Figures come from commit 5d07ded to the current head (the README's own
-commit); the run of each is named, with its record in runs/. Slack that
-involves an SRAM rests on the typical-only fakeram model and is an
-estimate.
+The run of each figure is named, with its record in runs/. drt-4 is the
+partition's sign-off run on its first GDS (runs/part-route-2.rst). Slack
+and power that involve an SRAM rest on the typical-only fakeram model and
+are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-1 (`test=workload`) | met |
-| shuffle latency, first read to last write | at most 14 cycles | 13 | bench-1 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition -393 ps at global route; top -233 ps (real path) at placement | grt-1, top-place-1 | open |
-| hold at SS and FF | no negative slack | partition -0.3 ps at FF at global route | grt-1 | open |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | in constraints/ | early runs in CI | met in SDC |
-| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | in constraints/ | early runs in CI | met in SDC |
-| SLVT share per level | at most 28% | partition 1.1% | grt-1 | partition only |
-| partition utilization at RTL freeze | 54% | 54.0% placed (60% at global route) | place-1, grt-1 | not frozen |
-| channels between partitions | at most 12 um | 6.0 to 11.8 um | top-place-1 | met at placement |
-| outline | 4:3, long edge north | 342.1 x 256.5 um (1.334) | top-place-1 | met at placement |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | held by scripts/check_floorplan_top.tcl | top-place-1 | met at placement |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | held by the floorplan checks | place-1, top-place-1 | met at placement |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | none | open |
-| partition cells | planned 26,000 | 35,279 at synthesis | place-1 | over the plan |
-| top's own cells | planned 15,000 | about 21,000 at synthesis | top-place-1 | over the plan |
+| throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
+| shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition -23.3 ps (sign-off); top not routed | drt-4 | open |
+| hold at SS and FF | no negative slack | partition -9.6 ps SS, -27.5 ps FF (sign-off) | drt-4 | open |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-4 | met at the partition |
+| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition budgets pass sign-off's sdc check | drt-4 | met in SDC |
+| SLVT share per level | at most 28% | partition 1.1% (`make check-targets-spb_part`) | drt-4 | met at the partition |
+| partition utilization at RTL freeze | 54% | 53.8% placed scan netlist | place, drt-4 | met |
+| channels between partitions | at most 12 um | 11.70 um (floor plan) | top floor plan | met at the floor plan |
+| outline | 4:3, long edge north | 342.144 x 256.500 um | top floor plan | met at the floor plan |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl | top floor plan | met at the floor plan |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-4 | met at the partition |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VSS 1.71%, VDD 1.37% | drt-4 | open |
+| clock pin slew at TT | at most 60 ps (sign-off) | 143 ps on 124 of 6,431 registers | drt-4 | open |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong | drt-4 (`make check-scan-spb_part`) | met at the partition |
+| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2 | met |
+| partition cells | planned 26,000 | 35,275 at synthesis | drt-4 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Closed and open
 
-Closed: the specification, model and review table; the RTL at full size
-with `COLLECTORS` = 2; the eleven-run testbench and mutants at both levels
-in CI; constraints by mode; the flow through the partition's placement in
-CI with the floorplan check and the early sign-off runs.
+Closed: the specification, model and review table (R4 closed by a directed
+test); the RTL at full size with `COLLECTORS` = 2, frozen; the eleven-run
+testbench with coverage and mutants at both levels in CI; constraints by
+mode; the flow through the partition's placement in CI with the floorplan
+check and the early sign-off runs; the partition to GDS and hand-off views
+(from an unfinished route); the partition's gate simulation, equivalence,
+crossings, power and timing constraints in sign-off; the project's own
+target checks, flat timing script and `make signoff`.
 
-Open: detailed routing of the partition (stopped at about 7,000 router
-markers), GDS and hand-off views, the top's clock tree and routing, flat
-timing, IR drop, the partition's clock skew of 253 ps, the crossbar select
-fan-out at the top, the reset-pin input delay in the top SDC, coverage,
-five surviving mutants listed in runs/bench-1.rst, and the arbiter-hold
-case R4 of doc/design_review.rst.
+Open, each in signoff/pending: the partition's detailed routing (6,306
+markers, with their DRC and LVS faults), its ECO, hold and setup, clock pin
+slew, port slew and IR drop; the top's clock tree, routing, GDS and
+sign-off run; flat timing, the top's scan shift and target checks. The
+partition floorplan makes every net of the west banks cross the east bank
+column on M6, which is where the router's markers gather; the next pass
+changes that floorplan (runs/part-route-2.rst).
+
+`signoff run --only mutants` once stopped with "Text file busy" while
+starting a bench script under heavy load on this machine, and passed when
+run again. That is a fault of the command's own runner, not of the
+design.
 
 ## Documents
 
