@@ -26,11 +26,16 @@ ci-model:
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop
 
+# Mutants run in a sign-off run of their own. Run together with the other
+# checks, the command's mutant runner twice failed to start a bench script
+# ("Text file busy").
 ci-signoff-part:
-	signoff run signoff/spb_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_part
+	signoff run signoff/spb_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_part
+	signoff run signoff/spb_part.toml --only mutants --out $(CI_OUT)/mutants_part
 
 ci-signoff-top:
-	signoff run signoff/spb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_top
+	signoff run signoff/spb.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_top
+	signoff run signoff/spb.toml --only mutants --out $(CI_OUT)/mutants_top
 
 ci-flow-part: place-spb_part
 

@@ -66,10 +66,12 @@ partition floorplan makes every net of the west banks cross the east bank
 column on M6, which is where the router's markers gather; the next pass
 changes that floorplan (runs/part-route-2.rst).
 
-`signoff run --only mutants` once stopped with "Text file busy" while
-starting a bench script under heavy load on this machine, and passed when
-run again. That is a fault of the command's own runner, not of the
-design.
+In two full CI runs the top's `signoff run --only ...,mutants,coverage`
+stopped with "Text file busy" when the command's mutant runner started a
+bench script, and it passed when the step was run again. That is a fault
+of the command's own runner, not of the design. CI now runs the mutants in
+a sign-off run of their own at each level, which lowers how many of the
+command's jobs start at once; whether that avoids the fault is not known.
 
 ## Documents
 
@@ -94,8 +96,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition's flow through global placement, `signoff
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage`
+and `--only mutants` at both levels, the partition's flow through global placement, `signoff
 run --early` at both levels and the floorplan check. Other targets:
 
 | target | what it does |
