@@ -96,6 +96,34 @@ foreach inst $banks index {1 2} {
   place_macro -macro_name [$inst getName] -location [list $bank_x $y] -orientation MY -exact
 }
 
+# SPINE ROWS
+# Rows stay only in the spine. With rows in every channel and side gap the
+# placer put a third of the crossbar there, up to 140 um from the spine, where
+# it took the channels' horizontal tracks and sent its wires over the
+# partitions, which leave no track below M7 (top-place-2). Rows in the north
+# channel filled with logic at a lower density and overflowed the north pins'
+# wires there (top-place-6). The channels are left to the wires.
+set spine_low [expr { round($spine_x * $dbu) }]
+set spine_high [expr { round($east_x * $dbu) }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] >= $spine_low && [$box xMax] <= $spine_high } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x_low [expr { max([$box xMin], $spine_low) }]
+  set x_low [expr { [$box xMin] + (($x_low - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
+  set count [expr { (min([$box xMax], $spine_high) - $x_low) / $site_width }]
+  odb::dbRow_destroy $row
+  if { $count > 0 } {
+    odb::dbRow_create $block $name $site $x_low $y $orient HORIZONTAL $count $site_width
+  }
+}
+
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -37,7 +37,11 @@ set scan_first_chain 16
 set scan_column 4.0
 
 # PLACEMENT
-set place_density 0.55
+# The rows are in the spine alone (flow/spb/floorplan.tcl), and the cells fill
+# 44% of them. The target keeps the crossbar compact: at 0.45, with rows in
+# the north channel too, wirelength rose by a fifth and the channel overflowed
+# (top-place-6).
+set place_density 0.68
 set place_dont_use {*_ASAP7_75t_SL}
 
 # CLOCK TREE
@@ -48,6 +52,22 @@ set sram_clock_pin clk
 # TIMING REPAIR
 set setup_margin 5
 set hold_margin 8
+
+# FLOW-ONLY TIMING
+# The stage scripts call this after flow/common/scan_timing.tcl, every time
+# the SDC is read.
+# Sign-off holds scan_en by case analysis in each mode, so its wires into the
+# partitions need no setup timing, which the partitions' views put at about
+# 670 ps; they keep their hold check.
+# With both corners in one session, axi_clk takes the slow corner's latency up
+# to its divider at the fast one too, and reached its registers 140 ps after
+# core_clk's at FF, against 10 ps at SS (top-cts-1). Hold repair then put chains
+# of up to 30 buffers on paths from core_clk into axi_clk, which broke setup
+# at SS. Those holds are left to sign-off, which times one corner a session.
+proc top_flow_timing { } {
+  set_false_path -setup -from [get_ports scan_en] -to [get_pins u_part*/scan_en]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+}
 
 # ROUTING
 set signal_layers {M2 M7}

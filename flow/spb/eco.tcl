@@ -1,0 +1,73 @@
+# The common ECO stage with the top's flow-only timing
+# (flow/spb/setup.tcl).
+source flow/common/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_db $out_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
+top_flow_timing
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco_initial
+
+# REPAIR
+# Every cell is recorded first, so that the nets of new, moved and resized
+# cells lose their wires and are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+detailed_placement
+check_placement
+global_connect
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 601 "[dict size $changed] nets routed again."
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+check_antennas
+write_db $out_dir/eco.odb.tmp
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_design_area
+report_stage eco

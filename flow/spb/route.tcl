@@ -1,0 +1,28 @@
+# The common detailed route stage with the top's flow-only timing
+# (flow/spb/setup.tcl).
+source flow/common/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_db $out_dir/global_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
+top_flow_timing
+
+# DETAILED ROUTE
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+tee -file $reports/route_antennas.txt {check_antennas}
+write_db $out_dir/routed.odb.tmp
+
+# REPORTS
+# The database is written first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage route
