@@ -17,6 +17,11 @@ top_flow_timing
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# Repair buffers long wires along their Steiner trees, which cross the
+# partitions where there are no rows, and the legalizer's default reach of
+# 27 um left some of them unplaced (DPL-0036, top-grt-5). They may move as
+# far as the nearest spine row.
+set far_displacement {160 130}
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -36,7 +41,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-detailed_placement
+detailed_placement -max_displacement $far_displacement
 check_placement
 global_connect
 

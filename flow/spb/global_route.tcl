@@ -21,6 +21,11 @@ top_flow_timing
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# Repair buffers long wires along their Steiner trees, which cross the
+# partitions where there are no rows, and the legalizer's default reach of
+# 27 um left some of them unplaced (DPL-0036, top-grt-5). They may move as
+# far as the nearest spine row.
+set far_displacement {160 130}
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
@@ -36,7 +41,7 @@ for { set round 0 } { $round < 2 } { incr round } {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  detailed_placement
+  detailed_placement -max_displacement $far_displacement
   # OpenROAD can stop inside an incremental maze route (GRT-0183, heap
   # underflow on a clock net). Every net is then routed again from scratch.
   if { [catch { global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt } message] } {
