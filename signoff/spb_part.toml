@@ -27,6 +27,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after placement"
 
+# OP FIELDS READ AT THE TOP
+# The op bus carries every field to every partition. The constant index and
+# the shuffle fields (op_data[36:27], [22:10]) are used by the top's constant
+# banks and shuffle unit, and op_data[9:0] is reserved.
+[[allow]]
+what = "unread_input"
+names = ["op_data[0]", "op_data[1]", "op_data[2]", "op_data[3]", "op_data[4]", "op_data[5]", "op_data[6]", "op_data[7]", "op_data[8]", "op_data[9]", "op_data[10]", "op_data[11]", "op_data[12]", "op_data[13]", "op_data[14]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[32]", "op_data[33]", "op_data[34]", "op_data[35]", "op_data[36]"]
+reason = "the partition reads the constant value and the shuffle result from their own ports, not these op fields"
+
 # PORT BUDGETS
 # The same figures as the partition's SDC, derived there from the floorplan:
 # maxima from the farthest placement, minima from the nearest.
