@@ -189,10 +189,18 @@ the two east partitions MY, so one pin plan serves all four.
   end of the east edge, and the op, constant, shuffle, release, clock, reset
   and scan pins are in its middle. The shuffle pins of all four partitions
   are then close to the crossbar.
-- Inside the partition (R0) the four banks form a 2 x 2 group at the west
-  edge with their pins facing east. The collectors and arbiters lie between
-  the banks and the lanes, and the lanes and port registers along the spine
-  edge. Each bank's pin edge keeps room for its hold buffers.
+- Inside the partition (R0) the four banks stand in one row along the north
+  edge, from the west corner, with their pins facing east. Each bank has a
+  12 um channel of its own in front of its pins, and the channel's nets leave
+  southwards on M3 and M5 into the logic below the row, so no bank's nets
+  cross another bank. The collectors and arbiters lie below the row, and the
+  lanes and port registers along the spine edge. A cell-free strip of 4 um
+  in front of each bank's pins leaves their nets room to turn and leave the
+  channel.
+- The banks first stood in a 2 x 2 group at the west edge. There, every net of
+  the west banks crossed the east banks on M6 and came down just east of
+  them, where 69% of the router's markers lay after three iterations
+  (runs drt-3 and drt-4).
 - The south partitions' load-store wiring runs north through the spine on
   M5 and M7, buffered in the spine.
 
@@ -219,10 +227,11 @@ Layers and power
 ----------------
 
 The partition routes signals on M1 to M6 and has its power pins on M6, with
-M5 and M6 straps over the banks tied to their M4 pins. The top routes
-signals on M1 to M7, and M7 may cross the partitions. Power is an M8 and M9
-mesh over the die, with the block pins on M9, joined to the partitions' M6
-pins through M7.
+M5 and M6 straps over the banks tied to their M4 pins. The logic's rails on
+M1 and M2 meet M5 straps every 5.4 um, and M6 straps run at the same pitch.
+The top routes signals on M1 to M7, and M7 may cross the partitions. Power
+is an M8 and M9 mesh over the die, with the block pins on M9, joined to the
+partitions' M6 pins through M7.
 
 The static IR drop is limited to 3% per rail in all. The drops of the two
 levels add, so we give 1.0% to the inside of the partition and 2.0% to the

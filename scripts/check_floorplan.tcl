@@ -50,14 +50,29 @@ verdict outline [expr { abs($aspect - $core_aspect) < 0.02 }] \
   [format "%s x %s um, height over width %.3f, plan %.3f" [um [$die dx]] [um [$die dy]] $aspect $core_aspect]
 
 # BANKS
-# Four banks in two columns at the west edge of the core, each mirrored so
-# that its pins face east, into the logic or the channel.
-set west [lsort -unique [lmap inst $macros { [$inst getBBox] xMin }]]
+# Four banks in one row along the north edge of the core, from its west
+# corner, each mirrored so that its pins face east into its own channel.
+set west [lsort -real [lmap inst $macros { [$inst getBBox] xMin }]]
+set tops [lsort -unique [lmap inst $macros { [$inst getBBox] yMax }]]
 set orientations [lsort -unique [lmap inst $macros { $inst getOrient }]]
 verdict bank_count [expr { [llength $macros] == 4 }] "[llength $macros] banks"
 verdict bank_orientation [expr { $orientations == "MY" }] "orientations $orientations"
-verdict bank_columns [expr { [llength $west] == 2 && [lindex $west 0] == [$core xMin] }] \
-  "columns at x = [lmap x $west { um $x }] um, core edge at [um [$core xMin]] um"
+set pitch_m4 [expr { round(0.048 * $dbu) }]
+verdict bank_row [expr { [llength $tops] == 1 && [lindex $tops 0] <= [$core yMax] &&
+                         [$core yMax] - [lindex $tops 0] < $pitch_m4 && [lindex $west 0] == [$core xMin] }] \
+  "bank tops at y = [lmap y $tops { um $y }] um, core top at [um [$core yMax]] um, first bank at x = [um [lindex $west 0]] um"
+set bank_width [[[lindex $macros 0] getMaster] getWidth]
+set channels {}
+set off_plan 0
+foreach left [lrange $west 0 end-1] right [lrange $west 1 end] {
+  set channel [expr { $right - $left - $bank_width }]
+  lappend channels $channel
+  if { abs($channel - round($bank_channel * $dbu)) > round(0.054 * $dbu) } {
+    incr off_plan
+  }
+}
+verdict bank_channels [expr { [llength $channels] == 3 && $off_plan == 0 }] \
+  "channels [lmap c $channels { um $c }] um, plan $bank_channel um"
 set facing 1
 foreach inst $macros {
   set box [$inst getBBox]
@@ -74,8 +89,8 @@ foreach inst $macros {
 verdict bank_pins_east $facing "every bank signal pin lies on the bank's east edge"
 
 # KEEP-OUTS
-# No cell within the halo of a bank, and a half-density strip in front of
-# each bank's pin edge.
+# No cell within the halo of a bank, nor in the strip in front of each
+# bank's pin edge.
 set halo [expr { round($macro_halo * $dbu) }]
 set intruders 0
 foreach inst $macros {
@@ -90,18 +105,27 @@ foreach inst $macros {
 }
 verdict halos [expr { $intruders == 0 }] "$intruders cells within $macro_halo um of a bank"
 set strips 0
+set strip_cells 0
 foreach inst $macros {
   set box [$inst getBBox]
   foreach blockage [$block getBlockages] {
     set b [$blockage getBBox]
-    if { [$blockage getMaxDensity] <= 50 && [$b xMin] >= [$box xMax] &&
-         [$b xMin] <= [$box xMax] + 2 * $halo && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax] } {
+    if { [$b xMin] >= [$box xMax] && [$b xMin] <= [$box xMax] + 2 * $halo &&
+         [$b xMax] - [$b xMin] >= round($pin_strip * $dbu) &&
+         [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax] } {
       incr strips
+      foreach cell $cells {
+        set c [$cell getBBox]
+        if { [$c xMin] < [$b xMax] && [$c xMax] > [$b xMin] && [$c yMin] < [$b yMax] && [$c yMax] > [$b yMin] } {
+          incr strip_cells
+        }
+      }
       break
     }
   }
 }
-verdict hold_strips [expr { $strips == [llength $macros] }] "$strips of [llength $macros] banks have a strip at their pin edge"
+verdict pin_strips [expr { $strips == [llength $macros] && $strip_cells == 0 }] \
+  "$strips of [llength $macros] banks have a strip of $pin_strip um at their pin edge, $strip_cells cells inside"
 
 # PINS
 # Every signal pin on the east edge, on M4 or M6. The load-store port takes

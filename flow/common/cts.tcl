@@ -105,11 +105,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # LEGALIZATION
 # The first hold pass stops with misses on scan paths between gated
 # branches, which a second pass on the legalized cells clears.
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 check_placement
 global_connect
 estimate_parasitics -placement

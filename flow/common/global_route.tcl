@@ -30,7 +30,7 @@ for { set round 0 } { $round < 2 } { incr round } {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-  detailed_placement
+  detailed_placement -max_displacement $legalizer_reach
   # OpenROAD can stop inside an incremental maze route (GRT-0183, heap
   # underflow on a clock net). Every net is then routed again from scratch.
   if { [catch { global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt } message] } {

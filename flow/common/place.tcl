@@ -27,7 +27,7 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 optimize_mirroring
 check_placement
 global_connect

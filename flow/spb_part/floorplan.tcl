@@ -37,12 +37,11 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set core_area [expr { ($cell_area + $macro_area + $taps * $tap_area) / $target_utilization }]
 }
 
-# The two banks of a column are stacked, with room for a few rows above and
-# below them.
-set stack_height [expr { 2 * $bank_height + 2 * $macro_halo + 8 * $row_height }]
-if { $core_height < $stack_height } {
-  set core_height $stack_height
-  set core_width [expr { $core_area / $core_height }]
+# The bank row spans four banks and three channels.
+set row_width [expr { 4 * $bank_width + 3 * $bank_channel + 2 * $macro_halo }]
+if { $core_width < $row_width } {
+  set core_width $row_width
+  set core_height [expr { $core_area / $core_width }]
 }
 set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 set core_height [expr { ceil($core_height / $row_height) * $row_height }]
@@ -57,28 +56,25 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # BANKS
-# A 2 x 2 group at the west edge, every bank mirrored so that its pins face
-# east. The channel between the columns holds the west banks' pin logic.
+# One row along the north edge of the core, from the west corner, every bank
+# mirrored so that its pins face east into a channel of its own. A channel's
+# nets leave southwards on M3 and M5 into the logic. In a 2 x 2 group, the
+# west banks' nets crossed the east banks on M6 and came down just east of
+# them, where the router stalled (drt-3, drt-4).
 # Bank rows sit on a multiple of the M4 pitch, so every pin lies on a track.
 set banks [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set pitch_m4 0.048
-set stack_bottom [expr { $core_margin + ($core_height - 2 * $bank_height) / 2 }]
-set stack_bottom [expr { round($stack_bottom / $pitch_m4) * $pitch_m4 }]
-set west_x $core_margin
-set east_x [expr { $west_x + $bank_width + $bank_channel }]
-set bank_places [list \
-  [list $west_x [expr { $stack_bottom + $bank_height }]] \
-  [list $east_x [expr { $stack_bottom + $bank_height }]] \
-  [list $west_x $stack_bottom] \
-  [list $east_x $stack_bottom]]
-foreach inst $banks place $bank_places {
-  place_macro -macro_name [$inst getName] -location $place -orientation MY -exact
+set bank_y [expr { floor(($core_margin + $core_height - $bank_height) / $pitch_m4) * $pitch_m4 }]
+set index 0
+foreach inst $banks {
+  set x [expr { $core_margin + $index * ($bank_width + $bank_channel) }]
+  set x [expr { round($x / $site_width) * $site_width }]
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation MY -exact
+  incr index
 }
 
-# Low-density strips in front of each bank's pin edge keep room for the
-# hold buffers that its inputs need after the clock tree. The east column's
-# strip is wider and sparser, because every net of that column's pins turns
-# there, and a dense strip left the router no vertical tracks (grt-1). A strip
+# A cell-free strip in front of each bank's pin edge leaves the pins' nets
+# room to turn onto M3 and M5 and leave the channel southwards. A strip
 # starts past the row's end cap, because the legalizer counts a fixed cell
 # inside a blockage as off its row.
 set end_cap 0.216
@@ -87,11 +83,7 @@ foreach inst $banks {
   set x [expr { double([$box xMax]) / $dbu + $macro_halo + $end_cap }]
   set y_low [expr { double([$box yMin]) / $dbu }]
   set y_high [expr { double([$box yMax]) / $dbu }]
-  if { [$box xMin] > $west_x * $dbu + 1 } {
-    create_blockage -region [list $x $y_low [expr { $x + $east_strip }] $y_high] -max_density $east_strip_density
-  } else {
-    create_blockage -region [list $x $y_low [expr { $x + $hold_strip }] $y_high] -max_density 50
-  }
+  create_blockage -region [list $x $y_low [expr { $x + $pin_strip }] $y_high]
 }
 
 # TAPS
@@ -99,10 +91,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # POWER
-# Straps at the platform's 10.8 um pitch. At half that pitch, the M2 to M5
-# via stacks block twice as many M3 and M4 tracks.
+# Straps at 5.4 um, as at the top. At 10.8 um the rails between straps
+# dropped 1.71% (sign-off run of drt-4), and a channel's rows, 8 um long,
+# could miss a strap altogether.
 set pdn_pin_layers M6
-set strap_pitch 10.8
+set strap_pitch 5.4
 source flow/common/pdn.tcl
 pdngen
 
