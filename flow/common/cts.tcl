@@ -33,9 +33,12 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the buffer nearest to it, among
-# those that drive register clock pins straight from the clock port, ahead of
-# every clock gate.
+# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
+# nearest buffer among those that drive register clock pins straight from the
+# clock port, ahead of every clock gate, and fed from the same net. Hung on
+# such a leaf net directly, a bank at the north edge was clocked through 50 to
+# 86 um of extra leaf wire, 575 ps at SS against 145 to 339 ps at its
+# registers, and hold repair then put chains of buffers on its inputs (grt-8).
 proc ungated { buffer } {
   while { 1 } {
     set net [[$buffer findITerm A] getNet]
@@ -73,6 +76,7 @@ foreach inst [$block getInsts] {
 if { [llength $leaves] == 0 } {
   utl::error FLW 502 "No clock buffer drives registers straight from the clock port."
 }
+set index 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -81,13 +85,23 @@ foreach iterm $sram_clock_pins {
     lassign [$buffer getLocation] bx by
     set distance [expr { abs($bx - $x) + abs($by - $y) }]
     if { $best == "" || $distance < $best_distance } {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 501 "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]] um from its driver."
+  set input_net [[$best findITerm A] getNet]
+  set sram_buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$index]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect $input_net
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $sram_buffer setLocation $x $y
+  $sram_buffer setPlacementStatus PLACED
+  utl::info FLW 501 "[[$iterm getInst] getName] clock from [$sram_buffer getName], fed from [$input_net getName] of [$best getName], [format %.1f [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]] um away."
+  incr index
 }
+global_connect
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is
