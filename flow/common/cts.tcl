@@ -30,15 +30,22 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The builder moves every tree point that falls on a bank out past the bank's
+# far edge. The collectors' gated trees, whose registers lie on both sides of
+# a bank column, then had leaf buffers up to 70 um from their registers and
+# leaf nets that crossed the column. Without that step a point on a bank is
+# only legalized to the nearest row beside it.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets -no_obstruction_aware
 
-# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
-# nearest buffer among those that drive register clock pins straight from the
-# clock port, ahead of every clock gate, and fed from the same net. Hung on
-# such a leaf net directly, a bank at the north edge was clocked through 50 to
-# 86 um of extra leaf wire, 575 ps at SS against 145 to 339 ps at its
-# registers, and hold repair then put chains of buffers on its inputs (grt-8).
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from the
+# input of the leaf buffer nearest to it, among those that drive register
+# clock pins straight from the clock port, ahead of every clock gate. The bank
+# is then clocked at the level of that leaf's registers. Hung on the leaf net
+# itself, two banks' 25 fF pins and 42 um of wire held that net's registers
+# at 77 ps of clock slew at TT, and with the banks along the north edge the
+# leaf wire grew to 86 um and clocked a bank at 575 ps at SS, against 145 to
+# 339 ps at the registers (grt-8).
 proc ungated { buffer } {
   while { 1 } {
     set net [[$buffer findITerm A] getNet]
@@ -76,6 +83,7 @@ foreach inst [$block getInsts] {
 if { [llength $leaves] == 0 } {
   utl::error FLW 502 "No clock buffer drives registers straight from the clock port."
 }
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -89,17 +97,17 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  set input_net [[$best findITerm A] getNet]
-  set sram_buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
-  set sram_net [odb::dbNet_create $block sram_clock_net_$index]
-  $sram_net setSigType CLOCK
-  [$sram_buffer findITerm A] connect $input_net
-  [$sram_buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  $sram_buffer setLocation $x $y
-  $sram_buffer setPlacementStatus PLACED
-  utl::info FLW 501 "[[$iterm getInst] getName] clock from [$sram_buffer getName], fed from [$input_net getName] of [$best getName], [format %.1f [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]] um away."
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr { $x - [$sram_buffer_master getWidth] / 2 }] [expr { $y - [$sram_buffer_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
   incr index
+  utl::info FLW 501 "[[$iterm getInst] getName] clock from [$buffer getName] on [$parent getName], the input of [$best getName]."
 }
 global_connect
 
@@ -112,7 +120,7 @@ source flow/common/scan_timing.tcl
 estimate_parasitics -placement
 report_stage cts_built
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 

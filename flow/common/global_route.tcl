@@ -27,7 +27,7 @@ report_stage global_route_initial
 # then detour, so a second round repairs what the new routes broke.
 for { set round 0 } { $round < 2 } { incr round } {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   detailed_placement -max_displacement $legalizer_reach

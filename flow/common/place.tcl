@@ -18,6 +18,18 @@ remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
+# TIE CELLS
+# Synthesis gives each module a single tie cell of each kind, and a lane's
+# tie-low net reached 154 inputs. A tie cell has no timing arc, so the slew at
+# those inputs comes from the wire and the inputs' capacitance alone, which is
+# highest at FF, and repair_design leaves constant nets untouched. Every input
+# gets a tie cell of its own beside it.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [[[lindex [get_lib_cells */$cell] 0] liberty_library] name]
+  repair_tie_fanout $library/$cell/$port
+}
+
 # SCAN CHAINS
 scan_stitch $scan_chains $scan_first_chain $scan_column $out_dir/scan_chains.txt
 

@@ -45,12 +45,16 @@ set place_dont_use {*_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # TIMING REPAIR
 # The hold margin covers the few ps that flat timing reads worse inside the
 # partition than the partition alone.
 set setup_margin 5
 set hold_margin 8
+# The routed slews of drt-4 came out up to 20% above the global route's on
+# the same pins, so repair aims that far under the limit.
+set slew_margin 20
 
 # ROUTING
 set signal_layers {M2 M6}
