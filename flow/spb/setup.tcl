@@ -72,8 +72,8 @@ proc top_flow_timing { } {
 # ROUTING
 # At 0.25 the global router found the spine's middle full and sent long top
 # nets round through the channels and side gaps, such as a release tag over
-# 513 um to its north pin, after 33 to 48 congestion rounds (top-grt-6,
-# top-grt-8). At 0.15 it needed six rounds and half a minute.
+# 513 um to its north pin, after 33 congestion rounds (top-grt-6). At 0.15 it
+# needed four rounds and under a minute (top-grt-10).
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set routing_adjustment 0.15
