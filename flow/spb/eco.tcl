@@ -41,7 +41,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# Cells that repair left as they were are locked while the new and resized
+# ones are legalized, so that only those move and the other routes stand.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement $far_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 
