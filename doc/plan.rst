@@ -194,9 +194,9 @@ the two east partitions MY, so one pin plan serves all four.
   12 um channel of its own in front of its pins, and the channel's nets leave
   southwards on M3 and M5 into the logic below the row, so no bank's nets
   cross another bank. The collectors and arbiters lie below the row, and the
-  lanes and port registers along the spine edge. A cell-free strip of 4 um
-  in front of each bank's pins leaves their nets room to turn and leave the
-  channel.
+  lanes and port registers along the spine edge. The channels hold no
+  cells. They carry the bank pins' nets alone, so no clock or data net of
+  the logic below has to cross a bank to reach a register in a channel.
 - The banks first stood in a 2 x 2 group at the west edge. There, every net of
   the west banks crossed the east banks on M6 and came down just east of
   them, where 69% of the router's markers lay after three iterations

@@ -89,7 +89,7 @@ foreach inst $macros {
 verdict bank_pins_east $facing "every bank signal pin lies on the bank's east edge"
 
 # KEEP-OUTS
-# No cell within the halo of a bank, nor in the strip in front of each
+# No cell within the halo of a bank, nor in the channel in front of each
 # bank's pin edge.
 set halo [expr { round($macro_halo * $dbu) }]
 set intruders 0
@@ -111,7 +111,7 @@ foreach inst $macros {
   foreach blockage [$block getBlockages] {
     set b [$blockage getBBox]
     if { [$b xMin] >= [$box xMax] && [$b xMin] <= [$box xMax] + 2 * $halo &&
-         [$b xMax] - [$b xMin] >= round($pin_strip * $dbu) &&
+         [$b xMax] - [$b xMin] >= round(($bank_channel - 2 * $macro_halo - 0.432) * $dbu) &&
          [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax] } {
       incr strips
       foreach cell $cells {
@@ -124,8 +124,8 @@ foreach inst $macros {
     }
   }
 }
-verdict pin_strips [expr { $strips == [llength $macros] && $strip_cells == 0 }] \
-  "$strips of [llength $macros] banks have a strip of $pin_strip um at their pin edge, $strip_cells cells inside"
+verdict channels_empty [expr { $strips == [llength $macros] && $strip_cells == 0 }] \
+  "$strips of [llength $macros] banks have a cell-free channel at their pin edge, $strip_cells cells inside"
 
 # PINS
 # Every signal pin on the east edge, on M4 or M6. The load-store port takes

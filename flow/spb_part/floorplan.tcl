@@ -73,17 +73,20 @@ foreach inst $banks {
   incr index
 }
 
-# A cell-free strip in front of each bank's pin edge leaves the pins' nets
-# room to turn onto M3 and M5 and leave the channel southwards. A strip
-# starts past the row's end cap, because the legalizer counts a fixed cell
-# inside a blockage as off its row.
+# The channels hold no cells, so the bank pins' nets have the channel's
+# tracks to themselves and leave it southwards. With rows of 3.6 um beside a
+# 4 um strip, the placer filled the channels with the shuffle's data store,
+# whose gated clock nets then crossed a bank to reach them and held 8 clock
+# pins over 60 ps at TT (grt-10). A blockage starts past the row's end cap,
+# because the legalizer counts a fixed cell inside a blockage as off its row.
 set end_cap 0.216
+set channel_strip [expr { $bank_channel - 2 * $macro_halo - 2 * $end_cap }]
 foreach inst $banks {
   set box [$inst getBBox]
   set x [expr { double([$box xMax]) / $dbu + $macro_halo + $end_cap }]
   set y_low [expr { double([$box yMin]) / $dbu }]
   set y_high [expr { double([$box yMax]) / $dbu }]
-  create_blockage -region [list $x $y_low [expr { $x + $pin_strip }] $y_high]
+  create_blockage -region [list $x $y_low [expr { $x + $channel_strip }] $y_high]
 }
 
 # TAPS

@@ -22,7 +22,6 @@ set core_aspect 0.774
 set core_margin 1.08
 set macro_halo 2.0
 set bank_channel 12.0
-set pin_strip 4.0
 set pin_layers {M4 M6}
 set macro_orientations {* MY}
 
@@ -35,9 +34,9 @@ set scan_column 4.0
 # SLVT stays out until the clock tree, where it is spent against the 28%
 # limit.
 set place_density 0.62
-# Cells that the tree and repair add in a bank channel may have to leave it
-# for the rows below the banks, up to 44 um from the channel's north end.
-# At the default reach of 27 um, 285 cells stayed unplaced (grt-6).
+# Cells that the global placer leaves in a bank channel must leave it for
+# the rows below the banks, up to 44 um from the channel's north end. At the
+# default reach of 27 um, 285 cells stayed unplaced (grt-6).
 set legalizer_reach {27 50}
 set place_dont_use {*_ASAP7_75t_SL}
 
