@@ -179,6 +179,76 @@ estimate.
      - 6,306 router markers, 275 DRC markers beyond stock, 299 LVS shorts
      - 5,812 um2 cells, 53.8% placed, SLVT 1.1%
      - part-route-2.rst
+   * - grt-6
+     - spb_part
+     - clock tree, stopped by DPL-0036
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - bank row, 4 um pin strips; 285 cells unplaced
+     - part-route-3.rst
+   * - grt-7
+     - spb_part
+     - placement, stopped by DPL-0036
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - channels at 40%; 314 cells unplaced
+     - part-route-3.rst
+   * - grt-8
+     - spb_part
+     - global route, stopped by GRT-0228
+     - -437.6 (tree)
+     - -10,622 (tree)
+     - -60.4 (FF, tree)
+     - 0 (initial)
+     - not run
+     - banks clocked at 575 ps on leaf nets
+     - part-route-3.rst
+   * - grt-9
+     - spb_part
+     - global route
+     - +5.2
+     - 0
+     - -2.2 (FF)
+     - 0
+     - not run
+     - bank clock buffers; 1,599 hold buffers
+     - part-route-3.rst
+   * - drt-5
+     - spb_part
+     - detailed route, stopped in iteration 2
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,736 router markers after iteration 1
+     - as grt-9
+     - part-route-3.rst
+   * - grt-10
+     - spb_part
+     - global route
+     - +5.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - slew fixes; 8 clock pins over 60 ps at TT
+     - part-route-3.rst
+   * - grt-11
+     - spb_part
+     - global route
+     - +5.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - channels cell-free; 0 clock pins over 60 ps at TT, 54.01% placed
+     - part-route-3.rst
    * - top-grt-6
      - spb
      - global route

@@ -1,0 +1,108 @@
+Partition, bank row floorplan
+=============================
+
+The second pass (runs/part-route-2.rst) showed that the 2 x 2 bank group
+sent every net of the west banks across the east banks on M6, and that
+most of the router's markers lay where those nets came down. This pass
+puts the four banks in one row along the north edge of the core, from its
+west corner, each mirrored with its pins east into a 12 um channel of its
+own. A channel's nets leave southwards on M3 and M5, so no bank's nets
+cross another bank. Core and die are unchanged (140.022 x 108.540 um core).
+
+Three further changes came from this pass's own runs:
+
+- The strips in front of the bank pins were meant as room for hold
+  buffers at half density. In the drt-4 placement they held no cell at all:
+  the legalizer treats a partial blockage as a full one, while the global
+  placer ignores it. They are now plain cell-free strips of 4 um, kept for
+  the pin nets to turn, and the floor plan check tests that they are empty.
+  A first try with the whole channel at 40% (grt-7) left 314 cells
+  unplaced after global placement, since the global placer had filled the
+  channel and its north end lies 44 um from the rows below the banks.
+- The legalizer may move cells 50 um vertically. At the default 27 um, 285
+  cells that the tree and repair had added in the channels stayed
+  unplaced (grt-6)::
+
+      [INFO DPL-0034] Detailed placement failed on the following 285 instances:
+      [ERROR DPL-0036] Detailed placement failed.
+
+- Straps at 5.4 um. At 10.8 um a channel's rows, 8 um long, could miss a
+  strap, and sign-off had read 1.71% of drop on the 2 x 2 group. The
+  flow's own drop estimate on the placed partition (analyze_power_grid at
+  TT with the tool's default activity, 70 mW) fell from 6.4% to 2.3% on
+  VDD.
+
+Bank clocks
+-----------
+
+The bank clock pins are taken off the clock net for the tree build and put
+back after it. In the 2 x 2 group each joined the nearest ungated leaf
+net. Along the north edge the nearest ungated leaf buffer was 50 to 86 um
+away, and the banks were clocked at 575 ps at SS against 145 to 339 ps at
+the registers. Hold repair then strung buffers on the write data, and
+setup after the tree fell to -437.6 ps (grt-8). Each bank now gets a copy
+of that leaf buffer beside its clock pin, fed from the buffer's input
+net, and clocks at 398 ps.
+
+================  ==========  =========  =========  ============  ========
+run               setup SS    hold SS    hold FF    hold buffers  overflow
+================  ==========  =========  =========  ============  ========
+grt-8, tree       -437.6 ps   +19.3 ps   -60.4 ps   not counted   n/a
+grt-9, tree       -0.7 ps     +19.4 ps   +5.9 ps    959           n/a
+grt-9, route      +5.2 ps     +23.1 ps   -2.2 ps    1,599         0
+================  ==========  =========  =========  ============  ========
+
+grt-8's global route stopped inside OpenROAD during repair
+(``GRT-0228 Horizontal edge usage exceeds the maximum allowed``), on the
+database with the buffer chains; grt-9 did not meet it.
+
+Detailed routing of grt-9 (drt-5) was stopped in its third iteration to
+take the clock and slew fixes of the next section. It had converged much
+faster than on the 2 x 2 group (drt-3):
+
+=========  ===========================  ====================
+iteration  drt-5 (bank row), markers    drt-3 (2 x 2 group)
+=========  ===========================  ====================
+0          20,983 (15 min)              25,206 (16 min)
+1          4,736 (23 min)               8,282 (22 min)
+2          4,546 at 40%, stopped        7,231 (19 min)
+=========  ===========================  ====================
+
+Most of the markers after iteration 0 were on M2 (6,852 eolKeepOut, 1,866
+shorts, 1,241 end-of-line), where the cells' pins are reached.
+
+Clock pin slew
+--------------
+
+The sign-off run of drt-4 had 124 register clock pins over the 60 ps
+limit at TT. Four flow changes, each measured on the drt-4 placement
+(runs cts-slew-1 to cts-slew-4, OpenSTA at global route, one corner per
+session), took that to none: the tree is built without the builder's
+obstruction step, which had put leaf buffers past a bank column far from
+their registers; the bank clock buffers are BUFx8; repair_design aims 20%
+under the slew limit, since routed slews read up to 20% above the global
+route's; and every constant input gets a tie cell of its own (a lane's
+tie-low net reached 154 inputs and read 350 ps at FF in sign-off).
+
+On the bank row (grt-10) the same flow left 8 register clock pins over
+60 ps at TT, worst 99.5 ps at ``u_writeback_shuffle/u_data/entry[119]_reg``.
+The placer had filled the channels' remaining rows with the shuffle's data
+store, and the leaf net of one gated entry ran from a buffer in one channel
+across a bank to its registers in the next. The channels are now kept free
+of cells altogether (grt-11).
+
+grt-11, with cell-free channels and every fix above:
+
+=================  ==========  =========  =========  ============  ========
+run                setup SS    hold SS    hold FF    hold buffers  overflow
+=================  ==========  =========  =========  ============  ========
+grt-10, route      +5.0 ps     +16.2 ps   +8.0 ps    1,467         0
+grt-11, route      +5.4 ps     +20.1 ps   +8.0 ps    1,277         0
+=================  ==========  =========  =========  ============  ========
+
+On grt-11 (OpenSTA at global route, one corner per session) the worst
+register clock pin slew is 31.6 ps at TT and 41.4 ps at SS with none over
+60 ps, no signal pin is over 320 ps at SS, the port registers' clock
+arrivals lie within 41.3 ps of the mean at SS (limit 55.5 ps), and SLVT
+is 1.2% of 38,704 cells. These are estimates from global-route parasitics;
+the routed figures follow below.
