@@ -17,7 +17,9 @@ top_flow_timing
 
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to
-# the wires above them.
+# the wires above them. Repair places L, R and SL cells at the top, and the
+# placer fills each flavour's implant with that flavour's fillers.
+set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 filler_placement $fill_cells
 check_placement
 global_connect
