@@ -80,3 +80,40 @@ ls1_out_data[20]  -1.1       +151.8
 These were read in one session at SS from each global route database. The
 worst north port of top-grt-10 is op_valid at +9.9 ps, which is also the
 worst path of the run. It used 450,585 um of wire against 487,291 um.
+
+First top GDS (top-drt-1)
+-------------------------
+
+A full detailed route of top-grt-10 needs about two hours here (the route
+of top-grt-6 took 132 minutes for eight iterations and was then stopped), so
+to reach a GDS in the session it was run by hand with ``-droute_end_iter 1``
+(a run-time copy of flow/spb/route.tcl writing build/spb/routed_dirty.odb).
+Iterations 0 and 1 took 44 minutes and left 6,605 router markers, against
+6,999 after the same iterations at 0.25. Finish then ran with
+``FINISH_FROM=routed_dirty``, without the ECO, and placed fillers of all
+three flavours (112,648 R, 54,629 L, 412 SL). The layout picture is
+runs/spb_layout.png.
+
+Sign-off run of top-drt-1
+-------------------------
+
+``signoff run signoff/spb.toml --record`` ended in SIGNOFF FAIL with 20
+checks passed::
+
+    fail setup/func/SS: -0.000793 ns (at least 0), u_shuffle/out_beat[0]_reg/QN to u_shuffle/u_modes/table_entry[5]_reg/D
+    fail hold/func/SS: -0.10674 ns (at least 0), u_status/counters[250]_reg/QN to u_axi/berr_q_reg/SI; 34 of 11076 endpoints miss
+    fail shorts: 302 shorts
+    fail drop/VSS: 3.3169 % (at most 2)
+
+Every failed check is a row in signoff/pending. The timing is against the
+partition views of drt-4 and the typical-only SRAM model, so it is an
+estimate. ``make check-targets-spb`` passed (SLVT 0.83%, floor plan check).
+
+Not done or not checked:
+
+- The ECO has not run on the top, so the hold misses stand.
+- The detailed route is unfinished, which gives the DRC, LVS and routing
+  misses.
+- ``make check-scan-spb`` stopped with ``SCAN FAIL: no length for chain 0``,
+  since the top's chain list holds only its own chains 16 to 19.
+- Flat timing and ``make check-ir-levels`` were not run.
