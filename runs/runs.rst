@@ -289,46 +289,6 @@ estimate.
      - not run
      - 26,016 cells, SLVT 0.8%
      - top-route-1.rst
-   * - top-grt-6
-     - spb
-     - global route
-     - -270.9
-     - -807
-     - -0.8 (SS), -36.2 (FF)
-     - 0 after 33 rounds
-     - not run
-     - 26,074 cells, SLVT 1.2%
-     - top-route-1.rst
-   * - top-grt-8
-     - spb
-     - global route, stopped by GRT-0228
-     - -2,641.8 (initial)
-     - -854,259 (initial)
-     - -705.8 (SS, initial)
-     - 0 after 47 rounds
-     - not run
-     - 539 north port buffers, adjustment 0.25
-     - top-route-1.rst
-   * - top-grt-9
-     - spb
-     - global route
-     - +6.0
-     - 0
-     - +6.3 (SS), -0.9 (FF)
-     - 0 after 5 rounds
-     - not run
-     - 26,724 cells, SLVT 0.8%, 539 north port buffers
-     - top-route-1.rst
-   * - top-grt-10
-     - spb
-     - global route
-     - +9.9
-     - 0
-     - +2.6 (SS), -2.5 (FF)
-     - 0 after 4 rounds
-     - not run
-     - 26,016 cells, SLVT 0.8%
-     - top-route-1.rst
    * - top-drt-1
      - spb
      - GDS and sign-off run, detailed route stopped after two iterations
