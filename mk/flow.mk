@@ -25,7 +25,7 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 
 # Detailed routing is the one long run, so it takes twice the threads.
 ROUTE_THREADS ?= 8
-FINISH_FROM ?= eco
+FINISH_FROM ?= routed
 
 PART_PLACED_ODB := build/spb_part/placed.odb
 
@@ -126,8 +126,9 @@ build/$(1)/eco.odb: build/$(1)/eco.inputs
 	@mv $$@.tmp $$@
 
 # FILL, DATABASE AND STREAM
-# FINISH_FROM=routed finishes the routed database without the ECO, so that
-# the top can start on the partition's views before the ECO is closed.
+# The routed database is finished unless FINISH_FROM=eco names the ECO's
+# database. The partition's routed database met every sign-off target
+# without an ECO (drt-6).
 build/$(1)/finish.inputs: build/$(1)/$(FINISH_FROM).odb FORCE
 	$$(call inputs,build/$(1)/$(FINISH_FROM).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),finish) \
 	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))

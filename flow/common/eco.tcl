@@ -30,10 +30,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-detailed_placement
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that only those move and few routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $legalizer_reach
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 
@@ -57,7 +72,9 @@ dict for {name net} $changed {
   }
 }
 utl::info FLW 601 "[dict size $changed] nets routed again."
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The incremental route may report congestion where the routed wires of the
+# unchanged nets stand. The detailed router then settles it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
