@@ -106,3 +106,61 @@ register clock pin slew is 31.6 ps at TT and 41.4 ps at SS with none over
 arrivals lie within 41.3 ps of the mean at SS (limit 55.5 ps), and SLVT
 is 1.2% of 38,704 cells. These are estimates from global-route parasitics;
 the routed figures follow below.
+
+Detailed routing and sign-off (drt-6)
+-------------------------------------
+
+Detailed routing of grt-11 on eight threads reached zero markers after
+iteration 9, in 99 minutes, with no antenna violation:
+
+=========  ==========  =========
+iteration  markers     minutes
+=========  ==========  =========
+0          20,970      16
+1          4,823       23
+2          4,065       21
+3          471         15
+4          134         5
+5          51          3
+6          16          5
+7 to 9     1, 1, 0     7
+=========  ==========  =========
+
+The flow's extraction after routing read setup +76.8 ps at SS and hold
+-35.8 ps at SS and -30.2 ps at FF, on input port paths such as
+``shf_in_data[30]``. Sign-off, which times each corner alone with its own
+extraction and the partition budgets, found no miss. The ECO stage was
+tried on the routed database. Its first run stopped in the incremental
+global route after routing 1,605 nets again::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A second run, allowed to end the incremental route with congestion, was
+stopped in its detailed route once the routed database had passed sign-off
+without it. The database was finished (fill, GDS) and its views written
+from the routed database. The layout picture is runs/spb_part_layout.png.
+
+``signoff run signoff/spb_part.toml --record`` then ended in SIGNOFF PASS,
+27 checks passed:
+
+=====================================  ===================  ==============
+figure                                 drt-4 (2 x 2 group)  drt-6 (row)
+=====================================  ===================  ==============
+setup, SS                              -23.3 ps             +4.2 ps
+hold, SS / FF                          -9.6 / -27.5 ps      +23.8 / +0.9 ps
+port register skew, SS                 30.2 ps              44.2 ps
+clock pin slew, TT                     143.0 ps             32.6 ps
+worst signal slew, SS                  383 ps               306 ps
+router markers                         6,306                0
+LVS shorts                             299                  0
+static drop VDD / VSS                  1.37 / 1.71%         0.29 / 0.28%
+power, workload at TT                  23.0 mW              22.9 mW
+=====================================  ===================  ==============
+
+Slack and power that involve a bank rest on the typical-only fakeram
+model, so they are estimates. Hold at FF passes by 0.9 ps, at
+``u_lsu/u_data/entry[78]_reg`` to bank 0's ``wd_in[14]``; flat timing may
+read a few ps worse inside the partition. The scan shift check passes on
+the final database (4 chains of 1,607 and 1,608 stages, 0 bits wrong), as
+do the target checks (SLVT 1.19%, utilization 54.01%). The top has not
+been run again on these views.

@@ -249,6 +249,16 @@ estimate.
      - not run
      - channels cell-free; 0 clock pins over 60 ps at TT, 54.01% placed
      - part-route-3.rst
+   * - drt-6
+     - spb_part
+     - GDS, views and sign-off run (SIGNOFF PASS)
+     - +4.2 (sign-off, SS)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 5,869 um2 cells, 54.01% placed, SLVT 1.19%
+     - part-route-3.rst
    * - top-grt-6
      - spb
      - global route

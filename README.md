@@ -8,43 +8,49 @@ partition (`spb_part`) four times. Each partition has two IEEE 754 binary32
 FMA lanes, a quarter of every register in four 256x64 banks, two operand
 collectors and a load-store port to its L1 neighbor.
 
-![partition layout, first GDS](runs/spb_part_layout.png)
+![partition layout, drt-6](runs/spb_part_layout.png)
 
-**Status: not signed off.** RTL freeze is declared from commit a603faf on:
-later RTL changes need a reason from a report, a review or a failing test
-(438767e, the crossbar's gathers, came from the top's global-route overflow).
-The die of each level is given in doc/plan.rst, "Sizes at RTL freeze". The
-partition has reached GDS once, on a detailed route that was stopped after
-three iterations, and has had one whole sign-off run (SIGNOFF FAIL, every
-failed check listed in signoff/pending). The top has no routed database and
-no sign-off run yet.
+**Status: the partition is signed off; the top is not.** RTL freeze is
+declared from commit a603faf on: later RTL changes need a reason from a
+report, a review or a failing test (438767e, the crossbar's gathers, came
+from the top's global-route overflow). The die of each level is given in
+doc/plan.rst, "Sizes at RTL freeze". The partition, with its four banks in
+one row along the north edge, was routed to zero router markers and its
+whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). The
+top has one GDS, from a detailed route stopped after two iterations, and
+one sign-off run (SIGNOFF FAIL, every miss in signoff/pending), made on the
+partition's earlier views (top-drt-1, runs/top-route-1.rst).
 
 ## Targets and results
 
-The run of each figure is named, with its record in runs/. drt-4 is the
-partition's sign-off run on its first GDS (runs/part-route-2.rst). Slack
-and power that involve an SRAM rest on the typical-only fakeram model and
-are estimates.
+The run of each figure is named, with its record in runs/. drt-6 is the
+partition's sign-off run (runs/part-route-3.rst), top-drt-1 the top's
+(runs/top-route-1.rst). Slack and power that involve an SRAM rest on the
+typical-only fakeram model and are estimates, as is every top figure that
+crosses a partition pin, since top-drt-1 used views from the partition's
+unfinished route drt-4.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition -23.3 ps (sign-off); top not routed | drt-4 | open |
-| hold at SS and FF | no negative slack | partition -9.6 ps SS, -27.5 ps FF (sign-off) | drt-4 | open |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-4 | met at the partition |
-| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition budgets pass sign-off's sdc check | drt-4 | met in SDC |
-| SLVT share per level | at most 28% | partition 1.1% (`make check-targets-spb_part`) | drt-4 | met at the partition |
-| partition utilization at RTL freeze | 54% | 53.8% placed scan netlist | place, drt-4 | met |
-| channels between partitions | at most 12 um | 11.70 um (floor plan) | top floor plan | met at the floor plan |
-| outline | 4:3, long edge north | 342.144 x 256.500 um | top floor plan | met at the floor plan |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl | top floor plan | met at the floor plan |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-4 | met at the partition |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VSS 1.71%, VDD 1.37% | drt-4 | open |
-| clock pin slew at TT | at most 60 ps (sign-off) | 143 ps on 124 of 6,431 registers | drt-4 | open |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong | drt-4 (`make check-scan-spb_part`) | met at the partition |
-| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2 | met |
-| partition cells | planned 26,000 | 35,275 at synthesis | drt-4 | over the plan |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top -0.8 ps (sign-off) | drt-6, top-drt-1 | met at the partition, open at the top |
+| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top -106.7 ps SS (sign-off) | drt-6, top-drt-1 | met at the partition, open at the top |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-drt-1 | met |
+| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 44.2 ps of 55.5 at SS | drt-6 | met at the partition |
+| SLVT share per level | at most 28% | partition 1.19%, top 0.83% (`make check-targets-*`) | drt-6, top-drt-1 | met |
+| partition utilization at RTL freeze | 54% | 54.01% placed scan netlist | drt-6 | met |
+| channels between partitions | at most 12 um | 11.70 um | top-drt-1 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.144 x 256.500 um | top-drt-1 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-drt-1 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-6 | met at the partition |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 2.21%, VSS 3.32% | drt-6, top-drt-1 | met at the partition, open at the top |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top 95.7 ps on 8 registers | drt-6, top-drt-1 | met at the partition, open at the top |
+| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 302 shorts from the stopped route | drt-6, top-drt-1 | met at the partition, open at the top |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top not run (chain list) | drt-6 (`make check-scan-spb_part`) | met at the partition |
+| flat timing across both levels | no negative slack | see signoff/pending | | open |
+| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
+| partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Closed and open
@@ -53,25 +59,26 @@ Closed: the specification, model and review table (R4 closed by a directed
 test); the RTL at full size with `COLLECTORS` = 2, frozen; the eleven-run
 testbench with coverage and mutants at both levels in CI; constraints by
 mode; the flow through the partition's placement in CI with the floorplan
-check and the early sign-off runs; the partition to GDS and hand-off views
-(from an unfinished route); the partition's gate simulation, equivalence,
-crossings, power and timing constraints in sign-off; the project's own
-target checks, flat timing script and `make signoff`.
+check and the early sign-off runs; the partition from synthesis to GDS and
+hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
+target checks passing; the project's own target checks, flat timing
+script and `make signoff`.
 
-Open, each in signoff/pending: the partition's detailed routing (6,306
-markers, with their DRC and LVS faults), its ECO, hold and setup, clock pin
-slew, port slew and IR drop; the top's clock tree, routing, GDS and
-sign-off run; flat timing, the top's scan shift and target checks. The
-partition floorplan makes every net of the west banks cross the east bank
-column on M6, which is where the router's markers gather; the next pass
-changes that floorplan (runs/part-route-2.rst).
+Open, each in signoff/pending: the top's full detailed route, ECO, hold,
+clock slew, port slew and IR drop, the constant and unread AXI ports to
+be listed, and a top rerun on the partition's signed-off views; flat
+timing, the top's scan shift (its chain list holds only the top's own
+chains) and the IR sum of both levels. The ECO stage has not yet
+completed on a routed database (flow/common/eco.tcl stopped once with
+GRT-0116), and the partition did not need it.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
 bench script, and it passed when the step was run again. That is a fault
-of the command's own runner, not of the design. CI now runs the mutants in
-a sign-off run of their own at each level, which lowers how many of the
-command's jobs start at once; whether that avoids the fault is not known.
+of the command's own runner, not of the design. CI runs the mutants in a
+sign-off run of their own at each level. With signoff 1.6d the combined
+run (`--only lock,design,bench,coverage,mutants`) of the top passed once
+more, and the split is kept.
 
 ## Documents
 
@@ -180,9 +187,9 @@ takes hours. The steps, in order:
 
 | step | what it does |
 |---|---|
-| `views-spb_part` | partition flow through the ECO, finish (GDS) and hand-off views |
+| `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (`FINISH_FROM=eco` puts the ECO stage in) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through the ECO and finish (GDS) |
+| `finish-spb` | top flow through detailed routing and finish (GDS) |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
