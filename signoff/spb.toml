@@ -42,6 +42,24 @@ scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 reason = "asynchronous reset pins, each sampled by two-stage synchronizers: core_rst_n on core_clk, axi_rst_n on axi_clk and on core_clk for the divider"
 
+# UNUSED PORT BITS
+# AXI4-Lite answers only OKAY (0) and SLVERR (2), so bit 0 of each response
+# is constant.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the control block answers OKAY or SLVERR only, both with bit 0 low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are word-aligned, and no register has a field above bit 8"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[0]", "op_data[1]", "op_data[2]", "op_data[3]", "op_data[4]", "op_data[5]", "op_data[6]", "op_data[7]", "op_data[8]", "op_data[9]"]
+reason = "op_data[9:0] is reserved in the op encoding"
+
 # PORT BUDGETS
 # Register outputs behind a port buffer get the load-store outputs' 445 ps,
 # so the neighbour keeps one share for every core_clk output. clkdiv_phase is
