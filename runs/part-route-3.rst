@@ -164,3 +164,27 @@ read a few ps worse inside the partition. The scan shift check passes on
 the final database (4 chains of 1,607 and 1,608 stages, 0 bits wrong), as
 do the target checks (SLVT 1.19%, utilization 54.01%). The top has not
 been run again on these views.
+
+Flat timing (flat-1)
+--------------------
+
+``make check-flat-timing`` ran once on sign-off outputs: the partition's
+drt-6 and the top's top-drt-1 (runs/top-route-1.rst), whose route was
+stopped after two iterations, has had no ECO and used the partition's drt-4
+views. Link, SPEF annotation of every copy, check_setup and the port
+register clocks pass in every session (port registers within 37.0 ps of
+the 292.2 ps mean), and slack fails in all four:
+
+=============  ======================  ======================
+session        setup                   hold
+=============  ======================  ======================
+func, SS       -51.2 ps, 10 endpoints  -106.7 ps, 34 endpoints
+func, FF       +190.6 ps (reported)    -69.0 ps, 37 endpoints
+shift, SS      passes                  -106.7 ps, 56 endpoints
+shift, FF      passes                  -69.0 ps, 43 endpoints
+=============  ======================  ======================
+
+The worst hold paths are the top's own (``u_status`` counters to
+``u_axi/berr_q_reg``), as in the top's sign-off run. The worst setup path
+crosses a partition pin, from the top port ``ls1_peer_up`` to
+``u_part1/u_lsu/port_up_reg``.

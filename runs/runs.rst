@@ -259,6 +259,16 @@ estimate.
      - 0 router markers, DRC and LVS clean
      - 5,869 um2 cells, 54.01% placed, SLVT 1.19%
      - part-route-3.rst
+   * - flat-1
+     - spb with four spb_part
+     - flat timing, four sessions
+     - -51.2 (func, SS)
+     - -115.5
+     - -106.7 (SS), -69.0 (FF)
+     - n/a
+     - n/a
+     - drt-6 and top-drt-1 sign-off outputs
+     - part-route-3.rst
    * - top-grt-6
      - spb
      - global route

@@ -48,7 +48,7 @@ unfinished route drt-4.
 | clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top 95.7 ps on 8 registers | drt-6, top-drt-1 | met at the partition, open at the top |
 | DRC, LVS, routing | no error beyond a stock block's | partition clean; top 302 shorts from the stopped route | drt-6, top-drt-1 | met at the partition, open at the top |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top not run (chain list) | drt-6 (`make check-scan-spb_part`) | met at the partition |
-| flat timing across both levels | no negative slack | see signoff/pending | | open |
+| flat timing across both levels | no negative slack | func SS setup -51.2 ps, hold -106.7 ps SS and -69.0 ps FF; annotation, link and port register clocks pass | flat-1 (drt-6 with top-drt-1) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
@@ -65,10 +65,10 @@ target checks passing; the project's own target checks, flat timing
 script and `make signoff`.
 
 Open, each in signoff/pending: the top's full detailed route, ECO, hold,
-clock slew, port slew and IR drop, the constant and unread AXI ports to
-be listed, and a top rerun on the partition's signed-off views; flat
-timing, the top's scan shift (its chain list holds only the top's own
-chains) and the IR sum of both levels. The ECO stage has not yet
+clock slew, port slew and IR drop, and a top rerun on the partition's
+signed-off views; flat timing (run once, flat-1, failing on the top's
+unrepaired paths), the top's scan shift (its chain list holds only the
+top's own chains) and the IR sum of both levels. The ECO stage has not yet
 completed on a routed database (flow/common/eco.tcl stopped once with
 GRT-0116), and the partition did not need it.
 
@@ -158,7 +158,9 @@ pins) and, in func mode, port_registers.rpt with the arrival of every port
 register. The NOTE lines give each level's insertion delay (mean clock
 latency).
 
-The script has not yet run on sign-off outputs. It was run on stand-ins: the
+It ran once on sign-off outputs (flat-1: the partition's drt-6 and the
+top's top-drt-1), and every session failed on slack, as signoff/pending
+states. It was first run on stand-ins: the
 partition's clock-tree database and the top's placed database, each written
 out as a netlist with placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
