@@ -160,9 +160,9 @@ latency).
 
 It ran once on sign-off outputs (flat-1: the partition's drt-6 and the
 top's top-drt-1), and every session failed on slack, as signoff/pending
-states. It was first run on stand-ins: the
-partition's clock-tree database and the top's placed database, each written
-out as a netlist with placement-estimated SPEF. Those runs linked the four
+states. It was first run on stand-ins: the partition's clock-tree database
+and the top's placed database, each written out as a netlist with
+placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
 checks in all four sessions. Their slack and clock figures describe nothing,
 since the top had no clock tree yet. Without the partition's SPEF, the same
