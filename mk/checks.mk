@@ -27,7 +27,11 @@ check-xprop:
 # SCAN SHIFT
 # check-scan-BLOCK shifts through every chain of BLOCK's netlist, written from
 # a copy of its final database, or of the placed one until the flow has
-# finished. SCAN_DB and SCAN_CHAINS name other files.
+# finished. SCAN_DB, SCAN_CHAINS and SCAN_PART_CHAINS name other files.
+#
+# The top's own list holds only chains 16 to 19. The lengths of the others are
+# taken from the partition's list, through the partition pins that the top's
+# scan ports reach, and the partition's final netlist models its instances.
 #
 # The kit's models have no delays, so a flop behind a deeper branch of the
 # clock tree could take its neighbour's new value. The run-time copies delay
@@ -38,6 +42,8 @@ SCAN_DIR = build/checks/scan/$(BLOCK)
 SCAN_DB = $(firstword $(wildcard build/$(BLOCK)/final/$(BLOCK).odb) build/$(BLOCK)/placed.odb)
 SCAN_CHAINS = build/$(BLOCK)/scan_chains.txt
 SCAN_MACROS_spb = build/spb_part/final/spb_part.v
+SCAN_PART_spb = spb_part
+SCAN_PART_CHAINS = build/$(SCAN_PART_$(BLOCK))/scan_chains.txt
 
 .PHONY: $(addprefix check-scan-,$(SCAN_BLOCKS))
 
@@ -48,8 +54,12 @@ $(addprefix check-scan-,$(SCAN_BLOCKS)):
 	@mkdir -p $(SCAN_DIR)/cells
 	cp $(SCAN_DB) $(SCAN_DIR)/$(BLOCK).odb
 	cp $(SCAN_CHAINS) $(SCAN_DIR)/chains.txt
-	env SCAN_DIR=$(SCAN_DIR) BLOCK=$(BLOCK) openroad -no_init -exit tests/scan_netlist.tcl \
-	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(if $(SCAN_PART_$(BLOCK)),cp $(SCAN_PART_CHAINS) $(SCAN_DIR)/part_chains.txt)
+	env SCAN_DIR=$(SCAN_DIR) BLOCK=$(BLOCK) PART_MASTER=$(SCAN_PART_$(BLOCK)) PART_CHAINS=$(SCAN_DIR)/part_chains.txt \
+	  openroad -no_init -exit tests/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { grep -E '^(\[ERROR|Error)' $(SCAN_DIR)/netlist.log || tail -20 $(SCAN_DIR)/netlist.log; \
+	       echo "SCAN FAIL: no chain lengths"; exit 1; }
+	@grep -E '^chain' $(SCAN_DIR)/lengths.txt
 	@for flavour in R L SL; do \
 	  for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
@@ -59,11 +69,12 @@ $(addprefix check-scan-,$(SCAN_BLOCKS)):
 	done
 	@test $$(grep -c 'buf #0.01 (QN, int_fwire_IQN)' $(SCAN_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_R.v) -gt 0
 	chains=$$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' $(SCAN_DIR)/$(BLOCK).v); \
+	test -n "$$chains" || { echo "SCAN FAIL: no scan_in bus in $(SCAN_DIR)/$(BLOCK).v"; exit 1; }; \
 	iverilog -g2012 -o $(SCAN_DIR)/scan.vvp -s scan_shift_tb -DBLOCK=$(BLOCK) -DCHAINS=$$((chains + 1)) \
 	  tests/scan_shift_tb.sv $(SCAN_DIR)/$(BLOCK).v $(SCAN_MACROS_$(BLOCK)) tb/models/fakeram_256x64.v \
 	  $$(printf -- '-l %s ' $(SCAN_DIR)/cells/*.v) > $(SCAN_DIR)/build.log 2>&1 \
 	  || { grep -v 'sorry:' $(SCAN_DIR)/build.log | head -30; exit 1; }
-	timeout 1800 vvp -n $(SCAN_DIR)/scan.vvp $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_DIR)/chains.txt) \
+	timeout 1800 vvp -n $(SCAN_DIR)/scan.vvp $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_DIR)/lengths.txt) \
 	  > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
 	@grep -E '^(SCAN|chain)' $(SCAN_DIR)/sim.log
 	@grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/sim.log

@@ -203,7 +203,9 @@ step with its state and counts them. The target fails when any step fails.
 The top's steps take the partition's views as they stand (`make -o`), so a
 failed partition is not built a second time inside a top step. The scan
 checks are pointed at build/BLOCK/final/BLOCK.odb, never at the placed
-database, and read build/BLOCK/scan_chains.txt. A `signoff run` that ends in
+database, and read build/BLOCK/scan_chains.txt. The top's check takes the
+lengths of chains 0 to 15 from build/spb_part/scan_chains.txt, through the
+partition pins that its scan ports reach. A `signoff run` that ends in
 SIGNOFF OPEN exits 0 and counts as passed, so the summary prints each run's
 verdict line beside its step. The design is signed off only when both runs
 print SIGNOFF PASS and every step passes. Step logs are kept in
