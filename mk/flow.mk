@@ -39,6 +39,11 @@ VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
+# The top's detailed route starts from its hold stage, the partition's from
+# its global route.
+ROUTE_FROM_spb_part := global_route
+ROUTE_FROM_spb := hold
+
 # $(call inputs,FILES) writes the target's hash list, keeping its date when
 # nothing changed.
 define inputs
@@ -107,8 +112,8 @@ build/$(1)/global_route.odb: build/$(1)/global_route.inputs
 	@mv $$@.tmp $$@
 
 # DETAILED ROUTE
-build/$(1)/route.inputs: build/$(1)/global_route.odb FORCE
-	$$(call inputs,build/$(1)/global_route.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),route) \
+build/$(1)/route.inputs: build/$(1)/$(ROUTE_FROM_$(1)).odb FORCE
+	$$(call inputs,build/$(1)/$(ROUTE_FROM_$(1)).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),route) \
 	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/routed.odb: build/$(1)/route.inputs
@@ -169,6 +174,23 @@ views-$(1): build/$(1)/views/$(1).lef
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# TOP HOLD
+# Hold from core_clk into axi_clk is repaired with one corner loaded a
+# session, slow first, on the global route (flow/spb/setup.tcl).
+build/spb/hold.inputs: build/spb/global_route.odb FORCE
+	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl \
+	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
+
+build/spb/hold.odb: build/spb/hold.inputs
+	$(call run,hold_slow,env CORNER=slow HOLD_FROM=build/spb/global_route.odb HOLD_TO=build/spb/hold_slow.odb \
+	  openroad -no_init -exit flow/spb/hold.tcl)
+	$(call run,hold_fast,env CORNER=fast HOLD_FROM=build/spb/hold_slow.odb HOLD_TO=$@.tmp \
+	  openroad -no_init -exit flow/spb/hold.tcl)
+	@mv $@.tmp $@
+
+.PHONY: hold-spb
+hold-spb: build/spb/hold.odb
 
 # FLOOR PLAN CHECK
 .PHONY: check-floorplan

@@ -53,6 +53,80 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# LEAF REACH
+# Registers farther than leaf_reach from their leaf buffer are grouped, each
+# group within leaf_reach, and every group gets a copy of the buffer on the
+# same input, placed at the group's median.
+proc reach_groups { pins span } {
+  if { [llength $pins] < 2 } {
+    return [list $pins]
+  }
+  foreach axis {1 2} {
+    set values [lsort -integer [lmap pin $pins { lindex $pin $axis }]]
+    set extent($axis) [expr { [lindex $values end] - [lindex $values 0] }]
+  }
+  if { $extent(1) + $extent(2) <= $span } {
+    return [list $pins]
+  }
+  set axis [expr { $extent(1) >= $extent(2) ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $pins]
+  set cut 1
+  set widest -1
+  for { set i 1 } { $i < [llength $sorted] } { incr i } {
+    set gap [expr { [lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [reach_groups [lrange $sorted 0 $cut-1] $span] [reach_groups [lrange $sorted $cut end] $span]]
+}
+
+set reach [expr { round($leaf_reach * $dbu) }]
+set copies 0
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  lassign [$inst getLocation] bx by
+  set far {}
+  foreach load [$net getITerms] {
+    if { [$load isOutputSignal] || [[$load getMTerm] getName] != "CLK" } {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if { abs($x - $bx) + abs($y - $by) > $reach } {
+      lappend far [list $load $x $y]
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  foreach group [reach_groups $far $reach] {
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_reach_$copies]
+    set copy_net [odb::dbNet_create $block clknet_reach_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $group {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $copy_net
+    }
+    set xs [lsort -integer [lmap pin $group { lindex $pin 1 }]]
+    set ys [lsort -integer [lmap pin $group { lindex $pin 2 }]]
+    set middle [expr { [llength $group] / 2 }]
+    $copy setLocation [lindex $xs $middle] [lindex $ys $middle]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 508 "[llength $group] clock pins of [$net getName] moved to [$copy_net getName]."
+    incr copies
+  }
+}
+detailed_placement
+
 # Each SRAM clock pin joins the leaf net of the buffer nearest to it, among
 # those that drive register clock pins straight from the clock port, ahead of
 # every clock gate.
@@ -397,7 +471,7 @@ top_flow_timing
 estimate_parasitics -placement
 report_stage cts_built
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 

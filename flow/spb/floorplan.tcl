@@ -125,18 +125,25 @@ foreach row [$block getRows] {
 }
 
 # TAPS
+# Rows end one row pair beyond each bank's halo above and below it. pdngen
+# stops the core straps at the halo's edge, so the first rows past it had one
+# rail with no strap, and cells there drew their current along 19 um of M1,
+# which read 3.32% of VSS drop at sign-off (top-drt-1).
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr { $macro_halo + 0.54 }]
 
 # POWER
 # The partition-level grid up to M6 serves the spine's rows, and an M7, M8
 # and M9 mesh covers the die. M7 crosses the partitions and takes their M6
 # supply pins. The cut pitches keep the stacked vias on V6 and V8 apart by the
 # deck's spacing, which pdngen's default arrays break.
+# Sign-off feeds each partition's whole current into one node of its grid, so
+# the M7 pitch over the partitions sets the top's drop. At 10.8 um it read
+# 2.21% (top-drt-1), and at 5.4 um 1.63% on the same floor plan.
 set pdn_pin_layers M9
 set strap_pitch 5.4
 source flow/common/pdn.tcl
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

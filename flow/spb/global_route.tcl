@@ -39,7 +39,7 @@ report_stage global_route_initial
 # then detour, so a second round repairs what the new routes broke.
 for { set round 0 } { $round < 2 } { incr round } {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   detailed_placement -max_displacement $far_displacement
   # OpenROAD can stop inside an incremental maze route (GRT-0183, heap

@@ -26,7 +26,7 @@ scan_stitch $scan_chains $scan_first_chain $scan_column $out_dir/scan_chains.txt
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
 # LEGALIZATION

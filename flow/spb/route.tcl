@@ -1,5 +1,5 @@
 # The common detailed route stage with the top's flow-only timing
-# (flow/spb/setup.tcl).
+# (flow/spb/setup.tcl), from the hold stage's database.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -9,7 +9,7 @@ source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
-read_db $out_dir/global_route.odb
+read_db $out_dir/hold.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl

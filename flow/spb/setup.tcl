@@ -49,13 +49,24 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin clk
 
+# CLOCK TREE LEAVES
+# The builder gave one leaf net a register 64 um from its buffer, with
+# 95.7 ps of clock slew at TT (top-drt-1). Registers farther than this from
+# their leaf buffer get a copy of it beside them.
+set leaf_reach 30.0
+
 # TIMING REPAIR
+# Repaired nets detour once they are routed again, so slew is repaired 20%
+# under the limit, as in the partition. Without it, 571 pins of top-drt-1 were
+# over 320 ps at SS.
 set setup_margin 5
 set hold_margin 8
+set slew_margin 20
 
 # FLOW-ONLY TIMING
 # The stage scripts call this after flow/common/scan_timing.tcl, every time
-# the SDC is read.
+# the SDC is read, and the hold stage calls it with one corner loaded and
+# hold from core_clk into axi_clk kept.
 # Sign-off holds scan_en by case analysis in each mode, so its wires into the
 # partitions need no setup timing, which the partitions' views put at about
 # 670 ps; they keep their hold check.
@@ -63,10 +74,15 @@ set hold_margin 8
 # to its divider at the fast one too, and reached its registers 140 ps after
 # core_clk's at FF, against 10 ps at SS (top-cts-1). Hold repair then put chains
 # of up to 30 buffers on paths from core_clk into axi_clk, which broke setup
-# at SS. Those holds are left to sign-off, which times one corner a session.
-proc top_flow_timing { } {
+# at SS. Those holds are repaired in the hold stage instead, which times one
+# corner a session, as sign-off does. Left to sign-off, they missed by
+# 106.7 ps at SS (top-drt-1), since axi_clk's registers are clocked up to
+# 225 ps after the status counters that feed them.
+proc top_flow_timing { {axi_hold 0} } {
   set_false_path -setup -from [get_ports scan_en] -to [get_pins u_part*/scan_en]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  if { !$axi_hold } {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  }
 }
 
 # ROUTING
