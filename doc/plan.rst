@@ -231,7 +231,13 @@ M5 and M6 straps over the banks tied to their M4 pins. The logic's rails on
 M1 and M2 meet M5 straps every 5.4 um, and M6 straps run at the same pitch.
 The top routes signals on M1 to M7, and M7 may cross the partitions. Power
 is an M8 and M9 mesh over the die, with the block pins on M9, joined to the
-partitions' M6 pins through M7.
+partitions' M6 pins through M7 straps every 5.4 um. Sign-off feeds each
+partition's whole current into one node of the top's grid, so the M7 pitch
+sets most of the top's drop: an analyze_power_grid run on the top's floor
+plan read 2.2% at a 10.8 um pitch and 1.6% at 5.4 um. The rows of the spine
+end one row pair beyond the halo of each constant bank, since pdngen stops
+the core straps at the halo and the first row past it would have one rail
+without a strap.
 
 The static IR drop is limited to 3% per rail in all. The drops of the two
 levels add, so we give 1.0% to the inside of the partition and 2.0% to the
