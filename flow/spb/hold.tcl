@@ -26,8 +26,15 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${
 estimate_parasitics -global_routing
 report_stage hold_${corners}_initial
 
-# HOLD REPAIR
+# REPAIR
+# The slow session repairs slew and setup too. With both corners loaded the
+# shuffle's worst path read +5.9 ps, and with the slow corner alone -4.5 ps,
+# as sign-off read -0.8 ps on the same path in top-drt-1.
 global_route -start_incremental
+if { $corners == "slow" } {
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 detailed_placement -max_displacement $far_displacement
 global_route -end_incremental -congestion_report_file $reports/hold_${corners}_congestion.rpt
