@@ -319,3 +319,33 @@ estimate.
      - 6,605 router markers, 302 LVS shorts
      - 4,114 um2 cells, SLVT 0.83%
      - top-route-1.rst
+   * - top-grt-11
+     - spb
+     - global route, on drt-6 views
+     - +5.9
+     - 0
+     - +1.5 (SS, axi_clk holds left out)
+     - 0
+     - not run
+     - 26,699 cells, SLVT 0.8%
+     - top-route-2.rst
+   * - hold-1
+     - spb
+     - hold stage, one corner a session
+     - -4.5 (slow session)
+     - -4.5
+     - +8.5 (SS), +8.0 (FF)
+     - 0
+     - not run
+     - 26,930 cells, 231 hold buffers
+     - top-route-2.rst
+   * - hold-2
+     - spb
+     - hold stage with slew and setup repair (scratch)
+     - +6.0 (slow session)
+     - 0
+     - +8.5 (SS), +8.0 (FF)
+     - 0
+     - not run
+     - 234 hold buffers
+     - top-route-2.rst

@@ -19,7 +19,11 @@ one row along the north edge, was routed to zero router markers and its
 whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). The
 top has one GDS, from a detailed route stopped after two iterations, and
 one sign-off run (SIGNOFF FAIL, every miss in signoff/pending), made on the
-partition's earlier views (top-drt-1, runs/top-route-1.rst).
+partition's earlier views (top-drt-1, runs/top-route-1.rst). The top's flow
+has since been rebuilt on the partition's signed-off views with a fix for
+each of those misses that can be made before routing, among them a hold
+stage timed one corner a session (runs/top-route-2.rst); its detailed
+route and sign-off run are not finished.
 
 ## Targets and results
 
@@ -47,7 +51,7 @@ unfinished route drt-4.
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 2.21%, VSS 3.32% | drt-6, top-drt-1 | met at the partition, open at the top |
 | clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top 95.7 ps on 8 registers | drt-6, top-drt-1 | met at the partition, open at the top |
 | DRC, LVS, routing | no error beyond a stock block's | partition clean; top 302 shorts from the stopped route | drt-6, top-drt-1 | met at the partition, open at the top |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top not run (chain list) | drt-6 (`make check-scan-spb_part`) | met at the partition |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-drt-1 (`make check-scan-*`) | met |
 | flat timing across both levels | no negative slack | func SS setup -51.2 ps, hold -106.7 ps SS and -69.0 ps FF; annotation, link and port register clocks pass | flat-1 (drt-6 with top-drt-1) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
@@ -62,15 +66,18 @@ mode; the flow through the partition's placement in CI with the floorplan
 check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
-script and `make signoff`.
+script and `make signoff`; the top's scan shift through all 20 chains
+(top-drt-1).
 
-Open, each in signoff/pending: the top's full detailed route, ECO, hold,
-clock slew, port slew and IR drop, and a top rerun on the partition's
-signed-off views; flat timing (run once, flat-1, failing on the top's
-unrepaired paths), the top's scan shift (its chain list holds only the
-top's own chains) and the IR sum of both levels. The ECO stage has not yet
-completed on a routed database (flow/common/eco.tcl stopped once with
-GRT-0116), and the partition did not need it.
+Open, each in signoff/pending: the top's full detailed route and sign-off
+on the partition's signed-off views, with its hold, clock slew, port slew
+and IR drop; flat timing (run once, flat-1, failing on the top's
+unrepaired paths) and the IR sum of both levels. The top's flow now holds
+a fix for each of those misses up to global route (runs/top-route-2.rst),
+and the flow's own figures for them are in that record; no sign-off figure
+stands for them yet. The ECO stage has not yet completed on a routed
+database (flow/common/eco.tcl stopped once with GRT-0116), and the
+partition did not need it.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
@@ -118,6 +125,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
+| `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
 
 The three target checks take other inputs from `TARGETS_ODB`,
 `TARGETS_PLACED_ODB`, `IR_PART_REPORT` and `IR_TOP_REPORT`.
