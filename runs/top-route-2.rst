@@ -83,3 +83,32 @@ A scratch run of the stage with setup and slew repair in its slow session
 (hold-2, commit 83974f3) read setup +6.0 ps at SS with the same holds, and
 the same 41 slew misses. top-drt-2 was routed from hold-1, so it has
 neither.
+
+Detailed route (top-drt-2)
+--------------------------
+
+The detailed route of hold-1 ran at 8 threads. Its router markers fell
+slowly over the first three iterations and quickly after:
+
+=========  =======  =======
+iteration  markers  minutes
+=========  =======  =======
+0          25,428   19
+1          8,779    29
+2          8,084    26
+3          1,863    21
+4          910      11
+5          540      8
+=========  =======  =======
+
+It was still running at the end of the session, about two hours in, so
+top-drt-2 has no routed database, GDS or sign-off run, and every top row of
+signoff/pending still gives top-drt-1's figure. In top-drt-1's markers after
+two iterations, four in five lay in the spine between x = 160 and 190 um and
+y = 70 and 170 um, where the crossbar sits, mostly on M2 and M3
+(end-of-line keep-out, spacing and shorts).
+
+Not done or not checked: the ECO, the finish stage, the sign-off run, flat
+timing and ``make check-ir-levels`` on this build, and the clock and pin
+slew at TT and SS after routing. The fixes above are judged on the flow's
+own figures only.
