@@ -349,3 +349,13 @@ estimate.
      - not run
      - 234 hold buffers
      - top-route-2.rst
+   * - top-drt-2
+     - spb
+     - detailed route of hold-1, unfinished at the session's end
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 540 router markers after iteration 5
+     - n/a
+     - top-route-2.rst
