@@ -356,6 +356,6 @@ estimate.
      - n/a
      - n/a
      - 0
-     - 540 router markers after iteration 5
+     - 172 router markers after iteration 8
      - n/a
      - top-route-2.rst

@@ -99,9 +99,14 @@ iteration  markers  minutes
 3          1,863    21
 4          910      11
 5          540      8
+6          301      6
+7          223      5
+8          172      5
 =========  =======  =======
 
-It was still running at the end of the session, about two hours in, so
+From iteration 6 on each pass cleared only a quarter of what was left. It
+was still running at the end of the session, after about two and a half
+hours, so
 top-drt-2 has no routed database, GDS or sign-off run, and every top row of
 signoff/pending still gives top-drt-1's figure. In top-drt-1's markers after
 two iterations, four in five lay in the spine between x = 160 and 190 um and
