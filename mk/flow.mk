@@ -192,6 +192,16 @@ build/spb/hold.odb: build/spb/hold.inputs
 .PHONY: hold-spb
 hold-spb: build/spb/hold.odb
 
+# ROUTE PROBE
+# Routes only the nets on the partition pins beside a core M6 strap, on the
+# clock-tree database (scripts/route_probe.tcl).
+.PHONY: probe-spb
+probe-spb: build/spb/cts.odb
+	@mkdir -p build/spb/logs
+	env PROBE_DB=build/spb/cts.odb PROBE_OUT=build/spb/probe openroad -no_init -exit scripts/route_probe.tcl \
+	  > build/spb/logs/probe.log 2>&1 || { tail -5 build/spb/logs/probe.log; exit 1; }
+	@grep -E '^PROBE' build/spb/logs/probe.log
+
 # FLOOR PLAN CHECK
 .PHONY: check-floorplan
 check-floorplan: $(PART_PLACED_ODB)

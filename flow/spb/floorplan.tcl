@@ -150,7 +150,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells spb_part
+# The core straps up to M6 stop this far from each partition. They ran to the
+# M7 straps' outer edges, 0.11 um from the east partitions' pins, where M6
+# pins whose track the strap covered had no way out but over their neighbours
+# (top-drt-3).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells spb_part \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 

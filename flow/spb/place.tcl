@@ -21,6 +21,19 @@ remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
+# TIE CELLS
+# Synthesis gave the top one tie-low cell, in u_ingress, whose net reached 80
+# partition pins, 20 on each partition's edge between the signal pins. Its
+# tree ran along those pins' M6 tracks and shorted with the pins beside them
+# and with the partitions' blockage, and the detailed route of top-drt-3 kept
+# about 60 M6 markers there from its twelfth iteration on. Every input gets a
+# tie cell of its own beside it, as in the partition.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [[[lindex [get_lib_cells */$cell] 0] liberty_library] name]
+  repair_tie_fanout $library/$cell/$port
+}
+
 # SCAN CHAINS
 scan_stitch $scan_chains $scan_first_chain $scan_column $out_dir/scan_chains.txt
 

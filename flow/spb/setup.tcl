@@ -27,6 +27,7 @@ set side_gap 6.0
 set channel_limit 12.0
 set core_margin 1.08
 set macro_halo 2.0
+set partition_halo 1.5
 set pin_layers {M5 M7}
 set macro_orientations {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY * MY}
 
