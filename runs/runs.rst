@@ -359,3 +359,43 @@ estimate.
      - 172 router markers after iteration 8
      - n/a
      - top-route-2.rst
+   * - hold-3
+     - spb
+     - hold stage with slew and setup repair, on top-grt-11
+     - +6.0 (slow session)
+     - 0
+     - +8.5 (SS), +8.0 (FF)
+     - 0
+     - not run
+     - 234 hold buffers
+     - top-route-3.rst
+   * - top-drt-3
+     - spb
+     - detailed route of hold-3, stopped in iteration 28
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 64 to 81 router markers from iteration 12 on, about 60 on M6 at the partitions' pin edges
+     - n/a
+     - top-route-3.rst
+   * - xbar-pad-1
+     - spb
+     - scratch: padding and density 0.58, hold stage stopped
+     - +6.5 (global route)
+     - n/a
+     - -11.1 (SS), -14.0 (FF)
+     - 0
+     - not run
+     - wirelength 483,461 um
+     - top-route-3.rst
+   * - top-grt-12
+     - spb
+     - global route with a tie cell for each input and the partition halo
+     - +9.6
+     - 0
+     - +7.5 (SS), -2.7 (FF), two corners
+     - 0
+     - route probe 0 markers
+     - wirelength 458,906 um
+     - top-route-3.rst

@@ -22,8 +22,13 @@ one sign-off run (SIGNOFF FAIL, every miss in signoff/pending), made on the
 partition's earlier views (top-drt-1, runs/top-route-1.rst). The top's flow
 has since been rebuilt on the partition's signed-off views with a fix for
 each of those misses that can be made before routing, among them a hold
-stage timed one corner a session (runs/top-route-2.rst); its detailed
-route and sign-off run are not finished.
+stage timed one corner a session (runs/top-route-2.rst). Its detailed
+route (top-drt-3) kept about 60 router markers on M6 at the partitions' pin
+edges, from a single tie-low net on 80 partition pins and from core straps
+0.11 um from the east partitions' pins. The flow now gives each input a tie
+cell of its own and keeps the core straps 1.5 um from the partitions; a
+route probe of those pins then has no marker (runs/top-route-3.rst). The
+new flow's detailed route and sign-off run are not finished.
 
 ## Targets and results
 
@@ -71,7 +76,8 @@ script and `make signoff`; the top's scan shift through all 20 chains
 
 Open, each in signoff/pending: the top's full detailed route and sign-off
 on the partition's signed-off views, with its hold, clock slew, port slew
-and IR drop; flat timing (run once, flat-1, failing on the top's
+and IR drop (the flow's fixes for top-drt-3's M6 markers are judged by the
+route probe only, scripts/route_probe.tcl); flat timing (run once, flat-1, failing on the top's
 unrepaired paths) and the IR sum of both levels. The top's flow now holds
 a fix for each of those misses up to global route (runs/top-route-2.rst),
 and the flow's own figures for them are in that record; no sign-off figure
@@ -126,6 +132,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
+| `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
 The three target checks take other inputs from `TARGETS_ODB`,
 `TARGETS_PLACED_ODB`, `IR_PART_REPORT` and `IR_TOP_REPORT`.
