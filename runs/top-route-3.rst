@@ -105,8 +105,10 @@ top-grt-12 is the new flow from synthesis to global route (floor plan
 check passing, ``make check-floorplan-spb``): no overflow, wirelength
 458,906 um, setup +9.6 ps at SS, hold +7.5 ps at SS and -2.7 ps at FF
 (TNS -2.7 ps; both corners in one session, hold into axi_clk left to the
-hold stage). The hold stage and
-detailed route on it had not run at the end of the session.
+hold stage). Its hold stage (hold-4) read, in the slow session, setup
++7.5 ps and hold +8.4 ps into axi_clk and +8.1 ps in core_clk, with 80 hold
+buffers; the fast session was still running after 47 minutes at the end of
+the session, so hold-4 has no FF figure, and no detailed route ran on it.
 
 An analyze_power_grid run on top-grt-12's floor plan, with the partitions'
 and cells' power from top-drt-1's sign-off run and one source a bump as in
