@@ -25,7 +25,14 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 
 # Detailed routing is the one long run, so it takes twice the threads.
 ROUTE_THREADS ?= 8
-FINISH_FROM ?= routed
+
+# The stage that each block finishes from: the partition's routed database
+# met every sign-off target without an ECO (drt-6), and the top's ECO buffers
+# its partitions' output nets and repairs on extracted parasitics.
+# FINISH_FROM=routed or FINISH_FROM=eco on the command line names one for both.
+FINISH_FROM_spb_part := routed
+FINISH_FROM_spb := eco
+finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
 
@@ -38,6 +45,9 @@ VIEW_TARGET_spb := build/spb_part/views/spb_part.lef
 VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
+
+# The top's ECO buffers its partitions' output nets (flow/spb/part_outputs.tcl).
+ECO_SCRIPTS_spb := flow/spb/part_outputs.tcl
 
 # The top's detailed route starts from its hold stage, the partition's from
 # its global route.
@@ -124,23 +134,21 @@ build/$(1)/routed.odb: build/$(1)/route.inputs
 # Repair on the extracted routed database, then an incremental route.
 build/$(1)/eco.inputs: build/$(1)/routed.odb FORCE
 	$$(call inputs,build/$(1)/routed.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),eco) \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	  $(ECO_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run,eco,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(call stage_script,$(1),eco))
 	@mv $$@.tmp $$@
 
 # FILL, DATABASE AND STREAM
-# The routed database is finished unless FINISH_FROM=eco names the ECO's
-# database. The partition's routed database met every sign-off target
-# without an ECO (drt-6).
-build/$(1)/finish.inputs: build/$(1)/$(FINISH_FROM).odb FORCE
-	$$(call inputs,build/$(1)/$(FINISH_FROM).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),finish) \
+# From the stage that finish_from names.
+build/$(1)/finish.inputs: build/$(1)/$(call finish_from,$(1)).odb FORCE
+	$$(call inputs,build/$(1)/$(call finish_from,$(1)).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),finish) \
 	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
 	@mkdir -p $$(@D)/logs
-	$$(call run,finish,env FINISH_FROM=$(FINISH_FROM) openroad -no_init -exit $(call stage_script,$(1),finish))
+	$$(call run,finish,env FINISH_FROM=$(call finish_from,$(1)) openroad -no_init -exit $(call stage_script,$(1),finish))
 	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/stream.py)
 	$$(call run,image,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/image.py)
 	@mv $$@.tmp $$@

@@ -47,7 +47,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  case $$step in views-spb_part) held="";; *) held="-o $(VIEW_TARGET_spb)";; esac; \
-	  if $(MAKE) --no-print-directory $$step FINISH_FROM=$(FINISH_FROM) $$held \
+	  if $(MAKE) --no-print-directory $$step $$held \
 	       SCAN_DB='build/$$(BLOCK)/final/$$(BLOCK).odb' 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then \
 	    passed=$$((passed + 1)); state=passed; \
 	  else \

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The library's slew limit is 320 ps; the buffers take the repair's margin.
+source flow/spb/part_outputs.tcl
+buffer_partition_outputs [expr { 320.0 * (1.0 - $slew_margin / 100.0) }] BUFx4_ASAP7_75t_R
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

@@ -16,8 +16,12 @@ source flow/common/scan_timing.tcl
 top_flow_timing
 
 # DETAILED ROUTE
+# The route stops after 24 passes: in top-drt-3 the passes after the sixteenth
+# cleared no marker and took 15 to 28 minutes each. A marker report is written
+# every four passes, so that an unfinished route still shows where it stood.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 24 \
+  -save_guide_updates -verbose 1
 tee -file $reports/route_antennas.txt {check_antennas}
 write_db $out_dir/routed.odb.tmp
 
