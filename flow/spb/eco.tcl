@@ -86,7 +86,9 @@ utl::info FLW 601 "[dict size $changed] nets routed again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+# At most 16 passes, so that a marker the router cannot clear ends the stage
+# with the others routed rather than holding it for hours (top-drt-3).
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 16 -save_guide_updates -verbose 1
 check_antennas
 write_db $out_dir/eco.odb.tmp
 
