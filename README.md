@@ -204,9 +204,9 @@ takes hours. The steps, in order:
 
 | step | what it does |
 |---|---|
-| `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (`FINISH_FROM=eco` puts the ECO stage in) |
+| `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (the partition finishes from its routed database; `FINISH_FROM=eco` puts the ECO stage in for both levels) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing and finish (GDS) |
+| `finish-spb` | top flow through detailed routing, ECO (partition output buffers and repair on extracted parasitics) and finish (GDS); `FINISH_FROM=routed` leaves the ECO out |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
