@@ -25,8 +25,21 @@ set far_displacement {160 130}
 set block [ord::get_db_block]
 
 # PARASITICS
+# The extraction is written and read back for each corner, as in the finish
+# stage. Straight from extract_parasitics, with both corners loaded, the
+# routed database of top-drt-4 read setup +170.4 ps and hold -34.6 ps at SS,
+# where its finish stage and sign-off read -31.2 ps and +17.2 ps; the ECO
+# then found no setup miss and 349 hold misses.
+proc read_extraction { file } {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extraction $out_dir/eco_routed.spef
 report_stage eco_initial
 
 # REPAIR
@@ -93,6 +106,6 @@ check_antennas
 write_db $out_dir/eco.odb.tmp
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extraction $out_dir/eco.spef
 report_design_area
 report_stage eco
