@@ -13,8 +13,9 @@ sdc_sourced = $(sort $(shell sed -n 's/^source .*] \(spb_[a-z_]*\.tcl\)]$$/const
 constraint_files = $(call design_sdc,$(1)) $(call sdc_sourced,$(call design_sdc,$(1)))
 
 # A block's own stage script, flow/BLOCK/STAGE.tcl, takes the place of the
-# common one.
+# common one, and so does flow/BLOCK/stream.py.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+stream_script = $(firstword $(wildcard flow/$(1)/stream.py) flow/common/stream.py)
 
 COMMON := flow/common/asap7.tcl flow/common/load.tcl flow/common/checks.tcl
 SYNTH_SCRIPTS := flow/common/synth.tcl flow/common/asap7.tcl
@@ -144,12 +145,12 @@ build/$(1)/eco.odb: build/$(1)/eco.inputs
 # From the stage that finish_from names.
 build/$(1)/finish.inputs: build/$(1)/$(call finish_from,$(1)).odb FORCE
 	$$(call inputs,build/$(1)/$(call finish_from,$(1)).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),finish) \
-	  flow/common/stream.py flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	  $(call stream_script,$(1)) flow/common/image.py flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
 	@mkdir -p $$(@D)/logs
 	$$(call run,finish,env FINISH_FROM=$(call finish_from,$(1)) openroad -no_init -exit $(call stage_script,$(1),finish))
-	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/stream.py)
+	$$(call run,stream,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r $(call stream_script,$(1)))
 	$$(call run,image,klayout -zz -rd out_dir=build/$(1) -rd design=$(1) -r flow/common/image.py)
 	@mv $$@.tmp $$@
 
