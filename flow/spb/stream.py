@@ -43,9 +43,30 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
         cell.ghost_cell = True
+#
+# A via cell of the top's DEF can share its name with one of a partition's
+# layout and differ from it (VIA_VIA56_2_2_66_58 in top-drt-4). The top's
+# cell then takes a name of its own, so that the partition is drawn as in
+# its library.
+def drawing(cell_layout, cell):
+    shapes = []
+    for index in cell_layout.layer_indexes():
+        info = cell_layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            shapes.append("%d/%d %s" % (info.layer, info.datatype, shape))
+    return sorted(shapes)
+
 read_options = pya.LoadLayoutOptions()
 read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in layouts:
+    block = pya.Layout()
+    block.read(path)
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA_") and layout.has_cell(cell.name):
+            own = layout.cell(cell.name)
+            if drawing(layout, own) != drawing(block, cell):
+                print("[INFO] the top's %s is renamed %s_%s." % (cell.name, design, cell.name))
+                own.name = "%s_%s" % (design, cell.name)
     layout.read(path, read_options)
     for cell in layout.each_cell():
         if cell.ghost_cell and not cell.is_empty():
