@@ -399,3 +399,23 @@ estimate.
      - route probe 0 markers
      - wirelength 458,906 um
      - top-route-3.rst
+   * - hold-4
+     - spb
+     - hold stage of top-grt-12, slow then fast session
+     - +7.5 (slow session)
+     - n/a
+     - +8.1 (SS), +8.0 (FF), flow
+     - 0
+     - not run
+     - 80 + 182 hold buffers
+     - top-route-4.rst
+   * - top-drt-4
+     - spb
+     - detailed route of hold-4 (24 passes), finish without ECO, sign-off run
+     - -31.2
+     - -61.3
+     - func passes; shift -38.1 (SS), -13.0 (FF)
+     - 0
+     - 4 router markers; DRC and LVS stopped at the stream's doubled standard cells
+     - wirelength 398,590 um; IR 0.94% VDD, 1.03% VSS
+     - top-route-4.rst

@@ -17,45 +17,43 @@ from the top's global-route overflow). The die of each level is given in
 doc/plan.rst, "Sizes at RTL freeze". The partition, with its four banks in
 one row along the north edge, was routed to zero router markers and its
 whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). The
-top has one GDS, from a detailed route stopped after two iterations, and
-one sign-off run (SIGNOFF FAIL, every miss in signoff/pending), made on the
-partition's earlier views (top-drt-1, runs/top-route-1.rst). The top's flow
-has since been rebuilt on the partition's signed-off views with a fix for
-each of those misses that can be made before routing, among them a hold
-stage timed one corner a session (runs/top-route-2.rst). Its detailed
-route (top-drt-3) kept about 60 router markers on M6 at the partitions' pin
-edges, from a single tie-low net on 80 partition pins and from core straps
-0.11 um from the east partitions' pins. The flow now gives each input a tie
-cell of its own and keeps the core straps 1.5 um from the partitions; a
-route probe of those pins then has no marker (runs/top-route-3.rst). The
-new flow's detailed route and sign-off run are not finished.
+top, on the partition's signed-off views, was routed in detail to 4 router
+markers and finished to GDS straight from the route, without an ECO
+(top-drt-4, runs/top-route-4.rst). Its sign-off run ends in SIGNOFF FAIL only
+because clock slew and IR drop now pass under their pending rows, which
+are removed; the
+misses left are 4 router markers in the crossbar, setup -31.2 ps at SS,
+hold in shift mode only (-38.1 ps SS), slew on 56 port and crossbar pins,
+and DRC and LVS, which stopped because the stream drew the partition's
+standard cells twice. With the stream mended, LVS passes but for the
+router's one short (an lvs-only run); DRC has not run on the mended GDS.
+The ECO, now reading its parasitics as the finish stage does, has not
+completed on this route.
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. drt-6 is the
-partition's sign-off run (runs/part-route-3.rst), top-drt-1 the top's
-(runs/top-route-1.rst). Slack and power that involve an SRAM rest on the
-typical-only fakeram model and are estimates, as is every top figure that
-crosses a partition pin, since top-drt-1 used views from the partition's
-unfinished route drt-4.
+partition's sign-off run (runs/part-route-3.rst), top-drt-4 the top's
+latest (runs/top-route-4.rst, on drt-6's views). Slack and power that
+involve an SRAM rest on the typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top -0.8 ps (sign-off) | drt-6, top-drt-1 | met at the partition, open at the top |
-| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top -106.7 ps SS (sign-off) | drt-6, top-drt-1 | met at the partition, open at the top |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-drt-1 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top -31.2 ps (sign-off, u_shuffle/out_beat[0] to a lane's select register, no ECO) | drt-6, top-drt-4 | met at the partition, open at the top |
+| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func passes at SS, TT and FF, shift -38.1 ps SS, -13.0 ps FF (axi_araddr to u_axi/ar_word) | drt-6, top-drt-4 | met at the partition, open at the top |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-drt-4 | met |
 | port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 44.2 ps of 55.5 at SS | drt-6 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.19%, top 0.83% (`make check-targets-*`) | drt-6, top-drt-1 | met |
+| SLVT share per level | at most 28% | partition 1.19%, top 0.78% (`make check-targets-*`) | drt-6, top-drt-4 | met |
 | partition utilization at RTL freeze | 54% | 54.01% placed scan netlist | drt-6 | met |
-| channels between partitions | at most 12 um | 11.70 um | top-drt-1 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.144 x 256.500 um | top-drt-1 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-drt-1 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-drt-4 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-drt-4 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-drt-4 | met |
 | layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-6 | met at the partition |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 2.21%, VSS 3.32% | drt-6, top-drt-1 | met at the partition, open at the top |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top 95.7 ps on 8 registers | drt-6, top-drt-1 | met at the partition, open at the top |
-| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 302 shorts from the stopped route | drt-6, top-drt-1 | met at the partition, open at the top |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-drt-4 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-drt-4 | met |
+| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers (one M4 short to VDD), DRC and LVS stopped at the stream's doubled standard cells | drt-6, top-drt-4 | met at the partition, open at the top |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-drt-1 (`make check-scan-*`) | met |
 | flat timing across both levels | no negative slack | func SS setup -51.2 ps, hold -106.7 ps SS and -69.0 ps FF; annotation, link and port register clocks pass | flat-1 (drt-6 with top-drt-1) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
@@ -74,16 +72,18 @@ target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
 (top-drt-1).
 
-Open, each in signoff/pending: the top's full detailed route and sign-off
-on the partition's signed-off views, with its hold, clock slew, port slew
-and IR drop (the flow's fixes for top-drt-3's M6 markers are judged by the
-route probe only, scripts/route_probe.tcl); flat timing (run once, flat-1, failing on the top's
-unrepaired paths) and the IR sum of both levels. The top's flow now holds
-a fix for each of those misses up to global route (runs/top-route-2.rst),
-and the flow's own figures for them are in that record; no sign-off figure
-stands for them yet. The ECO stage has not yet completed on a routed
-database (flow/common/eco.tcl stopped once with GRT-0116), and the
-partition did not need it.
+Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
+and both levels' (`make check-ir-levels` passes), and the top's targets
+check on its final database.
+
+Open, each in signoff/pending: the top's 4 router markers, setup and
+shift-mode hold, slew, DRC and LVS (top-drt-4), and flat timing. The ECO
+stage (flow/spb/eco.tcl), which buffers the partitions' output nets and
+repairs on the routed database, has not completed on a route; a first try
+on top-drt-4 read the extraction with both corners loaded, saw no setup
+miss and 349 false hold misses, and was stopped. It now writes the
+extraction and reads it back for each corner, as the finish stage does,
+whose figures match sign-off's. The partition did not need an ECO.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
