@@ -419,3 +419,13 @@ estimate.
      - 4 router markers; DRC and LVS stopped at the stream's doubled standard cells
      - wirelength 398,590 um; IR 0.94% VDD, 1.03% VSS
      - top-route-4.rst
+   * - flat-2
+     - spb with four spb_part
+     - flat timing, four sessions
+     - -31.2 (func, SS)
+     - -61.8
+     - func +10.8 (SS), +1.4 (FF); shift -39.5 (SS)
+     - n/a
+     - n/a
+     - drt-6 and top-drt-4 sign-off outputs
+     - top-route-4.rst

@@ -36,10 +36,10 @@ iteration  markers  elapsed       where
 2          7,517    24 min
 3          1,599    22 min
 4          774      13 min        nearly all in the crossbar, x 160-200 um; 8 on M6
-5-7        582-269  22 min      
+5-7        582-269  22 min
 8          242      8 min         crossbar, M2 to M5; none on M6
-9-11       189-70   23 min      
-12-15      31-26    18 min      
+9-11       189-70   23 min
+12-15      31-26    18 min
 16         5        24 min        stubborn tiles
 17-20      5        19 min
 21-24      4        35 min        route stops at its pass limit
@@ -144,8 +144,12 @@ Checks on the final database
   3.0%, PASS.
 - ``make check-targets-spb``: SLVT 0.78%, outline 342.14 x 256.50 um,
   channels 6.00 to 11.78 um, pin sides and order, layers: TARGET CHECK PASS.
-- ``make check-flat-timing`` (flat-2, drt-6 with top-drt-4): func SS setup
-  -31.2 ps (7 endpoints, the top's path above), hold +10.8 ps; link, SPEF
-  annotation of every copy, check_setup and the port register clocks pass
-  (FLATREST).
-- ``make check-scan-spb``: SCANREST.
+- ``make check-flat-timing`` (flat-2, drt-6 with top-drt-4): FLAT TIMING
+  FAIL, 2 of 4 sessions. func SS: setup -31.2 ps (7 endpoints, the top's
+  path above), hold +10.8 ps; func FF passes (hold +1.4 ps); shift SS: hold
+  -39.5 ps (17 endpoints, axi_araddr to u_axi/ar_word, as in sign-off);
+  shift FF passes. Link, SPEF annotation of every copy, check_setup and the
+  port register clocks (within 51.8 ps of the 480.7 ps mean, bound 55.6 ps)
+  pass in every session. flat-1's -106.7 ps hold on the top's status paths
+  is gone.
+- ``make check-scan-spb``: 20 chains, 0 bits wrong, SCAN PASS.

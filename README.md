@@ -55,7 +55,7 @@ involve an SRAM rest on the typical-only fakeram model and are estimates.
 | clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-drt-4 | met |
 | DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers (one M4 short to VDD), DRC and LVS stopped at the stream's doubled standard cells | drt-6, top-drt-4 | met at the partition, open at the top |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-drt-1 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack | func SS setup -51.2 ps, hold -106.7 ps SS and -69.0 ps FF; annotation, link and port register clocks pass | flat-1 (drt-6 with top-drt-1) | open |
+| flat timing across both levels | no negative slack | func SS setup -31.2 ps, shift SS hold -39.5 ps; func and shift FF pass; annotation, link and port register clocks pass | flat-2 (drt-6 with top-drt-4) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
@@ -70,7 +70,7 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1).
+(top-drt-1, and again on top-drt-4's final database).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
@@ -173,9 +173,9 @@ pins) and, in func mode, port_registers.rpt with the arrival of every port
 register. The NOTE lines give each level's insertion delay (mean clock
 latency).
 
-It ran once on sign-off outputs (flat-1: the partition's drt-6 and the
-top's top-drt-1), and every session failed on slack, as signoff/pending
-states. It was first run on stand-ins: the partition's clock-tree database
+On sign-off outputs it ran twice: flat-1 (the partition's drt-6 and the
+top's top-drt-1) failed on slack in every session, and flat-2 (drt-6 with
+top-drt-4) in two of four, as signoff/pending states (runs/top-route-4.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
