@@ -123,7 +123,10 @@ GDS cell for cell (a klayout comparison of every cell's shapes and
 instances). ``signoff run signoff/spb.toml --only lvs`` on the GDS that
 flow/spb/stream.py streamed from top-drt-4's DEF then passed 6 of 7 items:
 the GDS matches the database, and the one miss is the router's short of
-VDD to clknet_0 of slot_clock[27]. The DRC deck has not run on that GDS.
+VDD to clknet_0 of slot_clock[27]. The DRC deck has not run on that GDS; on the GDS of the first mend alone
+(standard cells once, via cell not yet renamed) it found the same rule
+markers as the full run (M4.AUX.3 2, M6.AUX.3 27) and the via cell's
+difference.
 
 ECO (not completed)
 -------------------
