@@ -28,11 +28,12 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 ROUTE_THREADS ?= 8
 
 # The stage that each block finishes from: the partition's routed database
-# met every sign-off target without an ECO (drt-6), and the top's ECO buffers
-# its partitions' output nets and repairs on extracted parasitics.
-# FINISH_FROM=routed or FINISH_FROM=eco on the command line names one for both.
+# met every sign-off target without an ECO (drt-6), and the top finishes from
+# its metal-free ECO (flow/spb/vt_eco.tcl), since the detailed route of its
+# full ECO stopped on broken nets (top-eco-1).
+# FINISH_FROM=routed, eco or vt_eco on the command line names one for both.
 FINISH_FROM_spb_part := routed
-FINISH_FROM_spb := eco
+FINISH_FROM_spb := vt_eco
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
@@ -47,8 +48,13 @@ VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
-# The top's ECO buffers its partitions' output nets (flow/spb/part_outputs.tcl).
-ECO_SCRIPTS_spb := flow/spb/part_outputs.tcl
+# The top's ECO buffers its partitions' output nets (flow/spb/part_outputs.tcl),
+# and starts from its shift-mode hold session (TOP ECO below), which hands it
+# the nets to route; it routes the route stage's last markers' nets again.
+ECO_SCRIPTS_spb := flow/spb/part_outputs.tcl flow/spb/eco_common.tcl
+ECO_FROM_spb_part := routed
+ECO_FROM_spb := eco_shift
+ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt
 
 # The top's detailed route starts from its hold stage, the partition's from
 # its global route.
@@ -133,8 +139,8 @@ build/$(1)/routed.odb: build/$(1)/route.inputs
 
 # ECO
 # Repair on the extracted routed database, then an incremental route.
-build/$(1)/eco.inputs: build/$(1)/routed.odb FORCE
-	$$(call inputs,build/$(1)/routed.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),eco) \
+build/$(1)/eco.inputs: build/$(1)/$(ECO_FROM_$(1)).odb FORCE
+	$$(call inputs,build/$(1)/$(ECO_FROM_$(1)).odb $(ECO_READS_$(1)) $(call cts_scripts,$(1)) $(call stage_script,$(1),eco) \
 	  $(ECO_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
@@ -183,6 +189,35 @@ views-$(1): build/$(1)/views/$(1).lef
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# TOP METAL-FREE ECO
+# Threshold flavour swaps on the routed database, with no cell added or moved
+# (flow/spb/vt_eco.tcl).
+build/spb/vt_eco.inputs: build/spb/routed.odb FORCE
+	$(call inputs,build/spb/routed.odb $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
+	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
+
+build/spb/vt_eco.odb: build/spb/vt_eco.inputs
+	$(call run,vt_eco,openroad -no_init -exit flow/spb/vt_eco.tcl)
+	@mv $@.tmp $@
+
+.PHONY: vt-eco-spb
+vt-eco-spb: build/spb/vt_eco.odb
+
+# TOP ECO
+# Hold in shift mode is repaired on the routed database with the shift SDC
+# loaded, ahead of the functional ECO, which routes both sessions' changes
+# (flow/spb/eco_shift.tcl).
+SHIFT_SDC_spb := constraints/spb_shift.sdc
+build/spb/eco_shift.inputs: build/spb/routed.odb FORCE
+	$(call inputs,build/spb/routed.odb $(call cts_scripts,spb) flow/spb/eco_shift.tcl flow/spb/eco_common.tcl \
+	  flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_FILES_spb))
+
+build/spb/eco_shift.odb: build/spb/eco_shift.inputs
+	$(call run,eco_shift,env SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/eco_shift.tcl)
+	@mv $@.tmp $@
+
+build/spb/eco_shift_nets.txt: build/spb/eco_shift.odb
 
 # TOP HOLD
 # Hold from core_clk into axi_clk is repaired with one corner loaded a

@@ -1,5 +1,14 @@
-# The common ECO stage with the top's flow-only timing
-# (flow/spb/setup.tcl).
+# The top's ECO, second session: slew, setup and hold repair in the
+# functional mode, with the top's flow-only timing (flow/spb/setup.tcl), on
+# the first session's database (flow/spb/eco_shift.tcl), and one incremental
+# route for both.
+#
+# On top-drt-4 (top-eco-1) the repairs met setup and hold in the flow's view,
+# but the detailed route ended its first pass with 1,605,168 markers and
+# 4,094 nets whose routes broke apart, most of them nets that neither session
+# touched, and the router then stopped on signal 11. The top finishes from
+# its metal-free ECO instead (flow/spb/vt_eco.tcl); this stage stays for a
+# later route of the whole top, and `make eco-spb` runs it.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -9,7 +18,7 @@ source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
-read_db $out_dir/routed.odb
+read_db $out_dir/eco_shift.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
@@ -25,19 +34,7 @@ set far_displacement {160 130}
 set block [ord::get_db_block]
 
 # PARASITICS
-# The extraction is written and read back for each corner, as in the finish
-# stage. Straight from extract_parasitics, with both corners loaded, the
-# routed database of top-drt-4 read setup +170.4 ps and hold -34.6 ps at SS,
-# where its finish stage and sign-off read -31.2 ps and +17.2 ps; the ECO
-# then found no setup miss and 349 hold misses.
-proc read_extraction { file } {
-  global platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  foreach corner $corners {
-    read_spef -corner $corner $file
-  }
-}
+source flow/spb/eco_common.tcl
 define_process_corner -ext_model_index 0 X
 read_extraction $out_dir/eco_routed.spef
 report_stage eco_initial
@@ -45,12 +42,33 @@ report_stage eco_initial
 # REPAIR
 # Every cell is recorded first, so that the nets of new, moved and resized
 # cells lose their wires and are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set before [record_cells $block]
 
 global_route -start_incremental
+# The first session's nets have lost their wires already. Each is taken off
+# one pin and put back, so that the incremental global route counts it as
+# changed.
+set shift_nets [read_net_names $out_dir/eco_shift_nets.txt]
+# The nets of the route stage's last markers are routed again too.
+set marker_nets [marker_net_names $reports/route_drc.rpt]
+set rerouted {}
+foreach name [lsort -unique [concat $shift_nets $marker_nets]] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 602 "Net $name is not in the database."
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm != "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+utl::info FLW 603 "[llength $shift_nets] nets from the first session and [llength $marker_nets] with the route's markers are routed again."
+
 # The library's slew limit is 320 ps; the buffers take the repair's margin.
 source flow/spb/part_outputs.tcl
 buffer_partition_outputs [expr { 320.0 * (1.0 - $slew_margin / 100.0) }] BUFx4_ASAP7_75t_R
@@ -58,38 +76,11 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-# Cells that repair left as they were are locked while the new and resized
-# ones are legalized, so that only those move and the other routes stand.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
-       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $far_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $block $before $far_displacement
 check_placement
 global_connect
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] &&
-       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
-    }
-  }
-}
+set changed [changed_nets $block $before]
 dict for {name net} $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,93 @@
+# Procedures that the top's two ECO sessions share (flow/spb/eco_shift.tcl,
+# flow/spb/eco.tcl).
+
+# PARASITICS
+# The extraction is written and read back for each corner, as in the finish
+# stage. Straight from extract_parasitics, with both corners loaded, the
+# routed database of top-drt-4 read setup +170.4 ps and hold -34.6 ps at SS,
+# where its finish stage and sign-off read -31.2 ps and +17.2 ps; the ECO
+# then found no setup miss and 349 hold misses.
+proc read_extraction { file } {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
+
+# {name {location master orientation}} for every cell.
+proc record_cells { block } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc unchanged { inst before } {
+  set name [$inst getName]
+  return [expr { [dict exists $before $name] &&
+    [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] }]
+}
+
+# Cells that repair left as they were are locked while the new and resized
+# ones are legalized, so that only those move and the other routes stand.
+proc legalize_changed { block before displacement } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [unchanged $inst $before] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# {name net} for every signal net on a new, moved or resized cell.
+proc changed_nets { block before } {
+  set changed {}
+  foreach inst [$block getInsts] {
+    if { [unchanged $inst $before] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
+# The net names in a file, one a line.
+proc read_net_names { file } {
+  set handle [open $file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return [lsearch -all -inline -not -exact $names {}]
+}
+
+# The signal nets that a detailed route's marker report names.
+proc marker_net_names { file } {
+  set handle [open $file]
+  set names {}
+  set markers 0
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      incr markers
+      foreach source [split [string trim $sources]] {
+        if { [regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} } {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $handle
+  utl::info FLW 604 "$markers markers in $file."
+  return [lsort -unique $names]
+}

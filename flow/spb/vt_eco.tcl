@@ -1,0 +1,120 @@
+# The top's metal-free ECO on its routed database: cells change threshold
+# flavour only. ASAP7's R, L and SL cells of one name share their outline,
+# pins and obstructions on every metal and differ only in the threshold
+# layers, so the routes stand as they are and no cell moves; the stream
+# draws the new flavours.
+#
+# The ECO that adds and moves cells (flow/spb/eco_shift.tcl, flow/spb/eco.tcl)
+# needs a detailed route of its own. On top-drt-4 that route stopped after
+# its first pass with 1,605,168 markers and 4,094 broken nets, most of them
+# nets that the ECO did not touch (top-eco-1), and a full route of the top
+# takes about four hours, so the top finishes from this stage.
+source flow/common/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/spb/eco_common.tcl
+
+read_db $out_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
+top_flow_timing
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+read_extraction $out_dir/vt_eco_routed.spef
+report_stage vt_eco_initial
+set before [record_cells $block]
+
+# The flavour of a master name, and the master of the same cell in another.
+proc flavour_of { name } {
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] } {
+    return $flavour
+  }
+  return ""
+}
+proc flavour_master { master flavour } {
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] _ASAP7_75t_$flavour]
+  return [[ord::get_db] findMaster $name]
+}
+
+# SETUP
+# Threshold swaps alone. The repair marks swapped cells' nets for the global
+# router, whose callback crashed (signal 11 in GlobalRouter::addDirtyNet)
+# until the incremental mode was started; nothing is routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+# SLEW
+# The driver of each pin over the slew limit at SS less the repair's margin
+# takes the next faster flavour, R to L to SL, for at most three rounds.
+set slew_limit [expr { 320.0 * (1.0 - $slew_margin / 100.0) }]
+proc slew_drivers { limit } {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew ne "" && $slew > $limit } {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return $drivers
+}
+for { set round 0 } { $round < 3 } { incr round } {
+  set swapped 0
+  dict for {name inst} [slew_drivers $slew_limit] {
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    if { $flavour eq "" || $flavour eq "SL" } {
+      continue
+    }
+    set next [dict get {R L L SL} $flavour]
+    set faster [flavour_master $master $next]
+    if { $faster ne "NULL" } {
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  utl::info FLW 621 "Slew round $round: $swapped drivers take a faster flavour."
+  if { $swapped == 0 } {
+    break
+  }
+}
+
+# CHECK
+# No cell may be added, removed or moved, and a changed cell keeps its name
+# but for the flavour.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    utl::error FLW 622 "$name is new; this stage only swaps flavours."
+  }
+  lassign [dict get $before $name] location master orient
+  if { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+    utl::error FLW 623 "$name moved; this stage only swaps flavours."
+  }
+  set now [[$inst getMaster] getName]
+  if { $now ne $master } {
+    if { [regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] } {
+      utl::error FLW 624 "$name changed from $master to $now, not in flavour alone."
+    }
+    incr changed
+  }
+}
+if { [llength [$block getInsts]] != [dict size $before] } {
+  utl::error FLW 625 "The stage removed cells."
+}
+utl::info FLW 626 "$changed cells changed flavour; none was added, moved or removed."
+
+report_stage vt_eco
+write_db $out_dir/vt_eco.odb.tmp
