@@ -31,9 +31,9 @@ ROUTE_THREADS ?= 8
 # met every sign-off target without an ECO (drt-6), and the top finishes from
 # its metal-free ECO (flow/spb/vt_eco.tcl), since the detailed route of its
 # full ECO stopped on broken nets (top-eco-1).
-# FINISH_FROM=routed, eco or vt_eco on the command line names one for both.
+# FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := routed
-FINISH_FROM_spb := vt_eco
+FINISH_FROM_spb := vt_eco_shift
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
@@ -54,7 +54,7 @@ TOP_SYNTH_NETLIST := build/spb/synth.v
 ECO_SCRIPTS_spb := flow/spb/part_outputs.tcl flow/spb/eco_common.tcl
 ECO_FROM_spb_part := routed
 ECO_FROM_spb := eco_shift
-ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt
+ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt build/spb/routed.spef
 
 # The top's detailed route starts from its hold stage, the partition's from
 # its global route.
@@ -190,27 +190,48 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+SHIFT_SDC_spb := constraints/spb_shift.sdc
+
+# TOP EXTRACTION
+# The routed database's SPEF, from a session that writes no database, for the
+# ECO stages (flow/spb/extract.tcl).
+build/spb/extract.inputs: build/spb/routed.odb FORCE
+	$(call inputs,build/spb/routed.odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/spb/setup.tcl)
+
+build/spb/routed.spef: build/spb/extract.inputs
+	$(call run,extract,openroad -no_init -exit flow/spb/extract.tcl)
+	@mv $@.tmp $@
+
 # TOP METAL-FREE ECO
 # Threshold flavour swaps on the routed database, with no cell added or moved
 # (flow/spb/vt_eco.tcl).
-build/spb/vt_eco.inputs: build/spb/routed.odb FORCE
-	$(call inputs,build/spb/routed.odb $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
+build/spb/vt_eco.inputs: build/spb/routed.odb build/spb/routed.spef FORCE
+	$(call inputs,build/spb/routed.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
 	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
 
 build/spb/vt_eco.odb: build/spb/vt_eco.inputs
 	$(call run,vt_eco,openroad -no_init -exit flow/spb/vt_eco.tcl)
 	@mv $@.tmp $@
 
+# Its second session brings the capture clock of shift-mode hold misses
+# earlier, again by flavour alone (flow/spb/vt_eco_shift.tcl).
+build/spb/vt_eco_shift.inputs: build/spb/vt_eco.odb build/spb/routed.spef FORCE
+	$(call inputs,build/spb/vt_eco.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/vt_eco_shift.tcl flow/spb/eco_common.tcl \
+	  flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_FILES_spb))
+
+build/spb/vt_eco_shift.odb: build/spb/vt_eco_shift.inputs
+	$(call run,vt_eco_shift,env SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/vt_eco_shift.tcl)
+	@mv $@.tmp $@
+
 .PHONY: vt-eco-spb
-vt-eco-spb: build/spb/vt_eco.odb
+vt-eco-spb: build/spb/vt_eco_shift.odb
 
 # TOP ECO
 # Hold in shift mode is repaired on the routed database with the shift SDC
 # loaded, ahead of the functional ECO, which routes both sessions' changes
 # (flow/spb/eco_shift.tcl).
-SHIFT_SDC_spb := constraints/spb_shift.sdc
-build/spb/eco_shift.inputs: build/spb/routed.odb FORCE
-	$(call inputs,build/spb/routed.odb $(call cts_scripts,spb) flow/spb/eco_shift.tcl flow/spb/eco_common.tcl \
+build/spb/eco_shift.inputs: build/spb/routed.odb build/spb/routed.spef FORCE
+	$(call inputs,build/spb/routed.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/eco_shift.tcl flow/spb/eco_common.tcl \
 	  flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_FILES_spb))
 
 build/spb/eco_shift.odb: build/spb/eco_shift.inputs

@@ -35,8 +35,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 source flow/spb/eco_common.tcl
-define_process_corner -ext_model_index 0 X
-read_extraction $out_dir/eco_routed.spef
+read_corners $out_dir/routed.spef
 report_stage eco_initial
 
 # REPAIR
@@ -97,6 +96,7 @@ check_antennas
 write_db $out_dir/eco.odb.tmp
 
 # REPORTS
+define_process_corner -ext_model_index 0 X
 read_extraction $out_dir/eco.spef
 report_design_area
 report_stage eco

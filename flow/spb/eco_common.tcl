@@ -2,11 +2,21 @@
 # flow/spb/eco.tcl).
 
 # PARASITICS
-# The extraction is written and read back for each corner, as in the finish
-# stage. Straight from extract_parasitics, with both corners loaded, the
-# routed database of top-drt-4 read setup +170.4 ps and hold -34.6 ps at SS,
-# where its finish stage and sign-off read -31.2 ps and +17.2 ps; the ECO
-# then found no setup miss and 349 hold misses.
+# The extraction is read for each corner, as in the finish stage. Straight
+# from extract_parasitics, with both corners loaded, the routed database of
+# top-drt-4 read setup +170.4 ps and hold -34.6 ps at SS, where its finish
+# stage and sign-off read -31.2 ps and +17.2 ps; the ECO then found no setup
+# miss and 349 hold misses. The ECO stages read the routed database's SPEF
+# from a session of its own (flow/spb/extract.tcl), since extract_parasitics
+# drops the router's patches from the database that it reads.
+proc read_corners { file } {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
+
+# Extraction in this session, for a database that is not written after it.
 proc read_extraction { file } {
   global platform_dir corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

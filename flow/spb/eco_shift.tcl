@@ -37,8 +37,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set far_displacement {160 130}
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-read_extraction $out_dir/eco_shift_routed.spef
+read_corners $out_dir/routed.spef
 report_stage eco_shift_initial
 
 # REPAIR

@@ -27,8 +27,7 @@ top_flow_timing
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-read_extraction $out_dir/vt_eco_routed.spef
+read_corners $out_dir/routed.spef
 report_stage vt_eco_initial
 set before [record_cells $block]
 
@@ -45,11 +44,44 @@ proc flavour_master { master flavour } {
 }
 
 # SETUP
-# Threshold swaps alone. The repair marks swapped cells' nets for the global
-# router, whose callback crashed (signal 11 in GlobalRouter::addDirtyNet)
-# until the incremental mode was started; nothing is routed again.
+# The cells of the worst setup path's data part take the next faster
+# flavour, R to L to SL, a round at a time, until it meets the stage's
+# margin. repair_timing -sequence vt_swap met setup with 3 swaps in the
+# flow's view, but took the routes off the 9 nets of the cells that it
+# swapped, which sign-off then found without parasitics (top-vt-1);
+# swapMaster alone keeps them.
+# Swapped cells mark their nets for the global router, whose callback
+# crashed (signal 11 in GlobalRouter::addDirtyNet) until the incremental
+# mode was started; nothing is routed again.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+set faster {R L L SL}
+set setup_swaps 0
+for { set round 0 } { $round < 30 } { incr round } {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if { $path eq "" || [get_property $path slack] >= $setup_margin } {
+    break
+  }
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    if { ![dict exists $faster $flavour] } {
+      continue
+    }
+    $inst swapMaster [flavour_master $master [dict get $faster $flavour]]
+    incr swapped
+  }
+  utl::info FLW 627 "Setup round $round: [format %.1f [get_property $path slack]] ps to [get_full_name [get_property $path endpoint]], $swapped cells take a faster flavour."
+  incr setup_swaps $swapped
+  if { $swapped == 0 } {
+    break
+  }
+}
 
 # SLEW
 # The driver of each pin over the slew limit at SS less the repair's margin

@@ -1,0 +1,156 @@
+# The top's metal-free ECO, second session: hold in shift mode, with the
+# shift SDC that sign-off reads. In shift mode every input counts from
+# core_clk's mean arrival, and the AXI4-Lite registers behind the divider's
+# and their own clock gates take their clock later than that mean (u_axi's
+# ar_word 604 ps at SS against a reference of 449.5 ps, top-drt-4), so
+# axi_araddr missed hold there by 38.1 ps. Cells cannot be added without a
+# new detailed route (flow/spb/vt_eco.tcl), so the capture clock comes
+# earlier instead: the clock buffers and gates on the failing endpoint's
+# clock path below the point it shares with the ports' reference register
+# take a faster flavour, the one nearest the register first.
+#
+# scan_en is left free, as in flow/spb/eco_shift.tcl, since OpenSTA passes
+# no clock through a gate whose test enable is held at 1. Shift mode has one
+# clock and no generated one, so both corners are timed in this session.
+source flow/common/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/spb/eco_common.tcl
+
+read_db $out_dir/vt_eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+read_corners $out_dir/routed.spef
+report_stage vt_eco_shift_initial
+set before [record_cells $block]
+# Swapped cells mark their nets for the global router, whose callback needs
+# the incremental mode (flow/spb/vt_eco.tcl); nothing is routed again.
+global_route -start_incremental
+
+proc flavour_of { name } {
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] } {
+    return $flavour
+  }
+  return ""
+}
+
+# The clock cells from a register's clock pin up to the clock port, nearest
+# first: buffers and inverters through their input, clock gates through
+# their clock pin.
+proc clock_cells { clock_pin } {
+  set cells {}
+  set pin $clock_pin
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    lappend cells [get_full_name $cell]
+    if { [string match ICG* $master] } {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif { [string match BUF* $master] || [string match INV* $master] || [string match HB* $master] } {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    } else {
+      utl::error FLW 631 "No way through $master ([get_full_name $cell]) on the clock path of [get_full_name $clock_pin]."
+    }
+  }
+  return $cells
+}
+
+# The ports' reference register, as the SDC chose it (/opt/signoff/sdc.tcl).
+set references [array names ::clock_arrival::chosen core_clk,*]
+if { [llength $references] != 1 } {
+  utl::error FLW 632 "Expected one reference register for core_clk, found [llength $references]."
+}
+set reference_cells [clock_cells $::clock_arrival::chosen([lindex $references 0])]
+utl::info FLW 633 "Reference [lindex [split [lindex $references 0] ,] 1], [llength $reference_cells] clock cells above it."
+
+# No margin: the flow's reference is the register nearest the mean at both
+# corners, and it read the worst path 12.8 ps worse at SS and 8.4 ps worse at
+# FF than sign-off did (flow/spb/eco_shift.tcl).
+set swaps 0
+set faster {R L L SL}
+for { set round 0 } { $round < 40 } { incr round } {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  if { $path eq "" } {
+    break
+  }
+  set slack [get_property $path slack]
+  if { $slack >= 0 } {
+    break
+  }
+  set endpoint [get_property $path endpoint]
+  set clock_pin ""
+  if { ![$endpoint is_top_level_port] } {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      if { [get_property $pin is_register_clock] } {
+        set clock_pin $pin
+      }
+    }
+  }
+  if { $clock_pin eq "" } {
+    utl::warn FLW 641 "[get_full_name $endpoint]: slack [format %.1f $slack] ps at a pin with no register clock."
+    break
+  }
+  set chosen ""
+  foreach name [clock_cells $clock_pin] {
+    if { $name in $reference_cells } {
+      break
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+    }
+    set flavour [flavour_of [[$inst getMaster] getName]]
+    if { [dict exists $faster $flavour] } {
+      set chosen $inst
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    utl::warn FLW 634 "[get_full_name $endpoint]: slack [format %.1f $slack] ps, and no clock cell below the reference is left to speed up."
+    break
+  }
+  set master [$chosen getMaster]
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] _ASAP7_75t_[dict get $faster [flavour_of [$master getName]]]]
+  utl::info FLW 635 "[get_full_name $endpoint] at [format %.1f $slack] ps: [$chosen getName] from [$master getName] to $name."
+  $chosen swapMaster [[ord::get_db] findMaster $name]
+  incr swaps
+}
+utl::info FLW 636 "$swaps clock cells take a faster flavour."
+
+# CHECK
+# As in flow/spb/vt_eco.tcl: no cell added, moved or removed.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    utl::error FLW 637 "$name is new; this stage only swaps flavours."
+  }
+  lassign [dict get $before $name] location master orient
+  if { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+    utl::error FLW 638 "$name moved; this stage only swaps flavours."
+  }
+  if { [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] } {
+    utl::error FLW 639 "$name changed from $master, not in flavour alone."
+  }
+}
+if { [llength [$block getInsts]] != [dict size $before] } {
+  utl::error FLW 640 "The stage removed cells."
+}
+
+report_stage vt_eco_shift
+write_db $out_dir/vt_eco_shift.odb.tmp
