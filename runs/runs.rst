@@ -429,3 +429,83 @@ estimate.
      - n/a
      - drt-6 and top-drt-4 sign-off outputs
      - top-route-4.rst
+   * - top-eco-1
+     - spb
+     - shift-mode hold session, functional ECO on top-drt-4; detailed route stopped after pass 0 (signal 11)
+     - +13.9 (flow)
+     - n/a
+     - flow shift +0.0 (SS), +0.8 (FF)
+     - n/a
+     - pass 0: 1,605,168 markers, 4,094 broken nets
+     - 40 + 49 hold buffers, 90 partition output buffers
+     - top-eco-1.rst
+   * - top-eco-2
+     - spb
+     - as top-eco-1, SPEF from its own session; route stopped at DRT-1231
+     - +13.9 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - top-eco-1.rst
+   * - top-eco-3
+     - spb
+     - as top-eco-2, neighbours' nets routed again; stopped in pass 1
+     - +13.9 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - pass 0: 26,043 markers (a route of the whole top)
+     - 6,430 nets to route
+     - top-eco-1.rst
+   * - top-vt-1
+     - spb
+     - metal-free ECO with repair_timing's swaps, extraction in the same session; sign-off stopped in DRC
+     - n/a (9 nets without parasitics)
+     - n/a
+     - shift -38.1 (SS)
+     - n/a
+     - 9 open nets, up to 3,209 corner spacing markers a layer (no patches)
+     - 248 slew swaps
+     - top-eco-1.rst
+   * - top-vt-2
+     - spb
+     - metal-free ECO (setup, slew, 17 shift clock swaps), finish, sign-off run
+     - +17.6
+     - 0
+     - +6.0 (FF), every mode and corner passes
+     - n/a
+     - the route's 4 markers; M4.AUX.3 2
+     - 232 + 17 cells swapped
+     - top-eco-1.rst
+   * - flat-3
+     - spb with four spb_part
+     - flat timing, four sessions
+     - -0.5 (func, SS)
+     - -0.5
+     - func +23.8 (SS); port register 56.8 ps from the mean, bound 55.6
+     - n/a
+     - n/a
+     - drt-6 and top-vt-2 sign-off outputs
+     - top-eco-1.rst
+   * - top-vt-3
+     - spb
+     - as top-vt-2 with 15 shift clock swaps (no cell over a tenth of the registers), finish, sign-off run: SIGNOFF OPEN
+     - +23.7
+     - 0
+     - +6.0 (FF), every mode and corner passes
+     - n/a
+     - the route's 4 markers; M4.AUX.3 2; 1 LVS short
+     - 232 + 15 cells swapped; SLVT 1.15%
+     - top-eco-1.rst
+   * - flat-4
+     - spb with four spb_part
+     - flat timing, four sessions: 3 of 4 pass
+     - -0.5 (func, SS)
+     - -0.5
+     - func +12.0 (SS), +1.4 (FF); shift +11.1 (SS), +1.4 (FF)
+     - n/a
+     - n/a
+     - drt-6 and top-vt-3 sign-off outputs
+     - top-eco-1.rst

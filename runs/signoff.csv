@@ -6,11 +6,11 @@ spb,core_area_um2,86471.5
 spb,die_area_um2,87759.9
 spb,excepted_endpoints,12
 spb,exceptions,4
-spb,hold_slack_ns,-0.03809
+spb,hold_slack_ns,0.006007
 spb,max_delays_ns,1.111
 spb,period_ns,1.111
-spb,power_mw,104.883
-spb,setup_slack_ns,-0.031218
+spb,power_mw,104.894
+spb,setup_slack_ns,0.023679
 spb,synth_cells,23764
 spb,timed_endpoints,22986
 spb,wire_length_um,398590

@@ -85,7 +85,24 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 601 "[dict size $changed] nets routed again."
+# The nets of cells beside a changed one are routed again too; each is taken
+# off one pin and put back, so that the global route counts it as changed.
+set neighbours 0
+dict for {name net} [neighbour_nets $block $before 1.0] {
+  if { [dict exists $changed $name] } {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm != "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr neighbours
+}
+utl::info FLW 601 "[dict size $changed] changed nets and $neighbours nets of their neighbours routed again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE

@@ -101,3 +101,58 @@ proc marker_net_names { file } {
   utl::info FLW 604 "$markers markers in $file."
   return [lsort -unique $names]
 }
+
+# {name net} for every signal net on a cell that lies within halo um of a
+# new, moved or resized one. A pin whose neighbour changed can lose the
+# access point that its old route used, and the router then stops
+# (DRT-1231, on an SE pin beside the ECO's cells, top-eco-2).
+proc neighbour_nets { block before halo } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($halo * $dbu) }]
+  set bucket [expr { 10 * $dbu }]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [unchanged $inst $before] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set y0 [expr { [$box yMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set y1 [expr { [$box yMax] + $reach }]
+    for { set bx [expr { $x0 / $bucket }] } { $bx <= $x1 / $bucket } { incr bx } {
+      for { set by [expr { $y0 / $bucket }] } { $by <= $y1 / $bucket } { incr by } {
+        dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr { [$box xMin] / $bucket }],[expr { [$box yMin] / $bucket }]
+    if { ![dict exists $boxes $key] } {
+      continue
+    }
+    set near 0
+    foreach other [dict get $boxes $key] {
+      lassign $other x0 y0 x1 y1
+      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}

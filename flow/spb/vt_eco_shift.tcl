@@ -78,6 +78,43 @@ if { [llength $references] != 1 } {
 }
 set reference_cells [clock_cells $::clock_arrival::chosen([lindex $references 0])]
 utl::info FLW 633 "Reference [lindex [split [lindex $references 0] ,] 1], [llength $reference_cells] clock cells above it."
+# Nor does a cell above a partition's clock pin change: the top's tree is
+# balanced to those pins and the registers behind them.
+foreach part [get_cells -filter "ref_name == spb_part" *] {
+  lappend reference_cells {*}[clock_cells [get_pins [get_full_name $part]/core_clk]]
+}
+set reference_cells [lsort -unique $reference_cells]
+utl::info FLW 642 "[llength $reference_cells] clock cells above the reference register and the partitions' clock pins stay as they are."
+
+# The registers that a clock cell clocks, through buffers, inverters and
+# gates.
+proc registers_below { cell } {
+  set count 0
+  set pending [list $cell]
+  while { [llength $pending] } {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      set master [get_property $load ref_name]
+      if { [get_property $pin is_register_clock] } {
+        incr count
+      } elseif { [regexp {^(BUF|INV|HB|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK} } {
+        lappend pending $load
+      }
+    }
+  }
+  return $count
+}
+# Nor does a cell that clocks more than a tenth of the top's registers: it
+# moves the mean that every port budget counts from. A first version sped up
+# clkbuf_1_1_0_core_clk, a level-1 buffer of the top's register tree, for a
+# flow miss of 0.6 ps; the top's mean insertion went from 482.2 to 474.3 ps,
+# and flat timing found a port register 56.8 ps from the mean, against a
+# bound of 55.6 ps (flat-3).
+set top_registers [llength [all_registers -clock_pins]]
+set register_limit [expr { $top_registers / 10 }]
 
 # No margin: the flow's reference is the register nearest the mean at both
 # corners, and it read the worst path 12.8 ps worse at SS and 8.4 ps worse at
@@ -117,6 +154,11 @@ for { set round 0 } { $round < 40 } { incr round } {
     }
     set flavour [flavour_of [[$inst getMaster] getName]]
     if { [dict exists $faster $flavour] } {
+      set below [registers_below [get_cells $name]]
+      if { $below > $register_limit } {
+        utl::info FLW 643 "[get_full_name $endpoint]: $name clocks $below registers, over $register_limit, and stays."
+        break
+      }
       set chosen $inst
       break
     }

@@ -18,44 +18,45 @@ doc/plan.rst, "Sizes at RTL freeze". The partition, with its four banks in
 one row along the north edge, was routed to zero router markers and its
 whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). The
 top, on the partition's signed-off views, was routed in detail to 4 router
-markers and finished to GDS straight from the route, without an ECO
-(top-drt-4, runs/top-route-4.rst). Its sign-off run ends in SIGNOFF FAIL only
-because clock slew and IR drop now pass under their pending rows, which
-are removed; the
-misses left are 4 router markers in the crossbar, setup -31.2 ps at SS,
-hold in shift mode only (-38.1 ps SS), slew on 56 port and crossbar pins,
-and DRC and LVS, which stopped because the stream drew the partition's
-standard cells twice. With the stream mended, LVS passes but for the
-router's one short (an lvs-only run); DRC has not run on the mended GDS.
-The ECO, now reading its parasitics as the finish stage does, has not
-completed on this route.
+markers (top-drt-4, runs/top-route-4.rst) and finished from a metal-free ECO
+that changes cells' threshold flavour only, for setup, slew and shift-mode
+hold (top-vt-3, runs/top-eco-1.rst). Its sign-off run ends in SIGNOFF OPEN
+with 25 checks passed: setup and hold pass in both modes at SS, TT and FF,
+and the misses left, each under a pending row, are the router's 4 markers
+with their one short (routing, the DRC's 2 M4.AUX.3 markers and LVS) and
+slew over 320 ps on 14 pins. Flat timing passes 3 of its 4 sessions; func
+SS misses setup by 0.5 ps on one path between two partitions. The ECO that
+adds buffers (flow/spb/eco.tcl) needs a detailed route of the whole top,
+about four hours, and has not been completed.
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. drt-6 is the
 partition's sign-off run (runs/part-route-3.rst), top-drt-4 the top's
-latest (runs/top-route-4.rst, on drt-6's views). Slack and power that
+route (runs/top-route-4.rst, on drt-6's views) and top-vt-3 its metal-free
+ECO and latest sign-off run (runs/top-eco-1.rst). Slack and power that
 involve an SRAM rest on the typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top -31.2 ps (sign-off, u_shuffle/out_beat[0] to a lane's select register, no ECO) | drt-6, top-drt-4 | met at the partition, open at the top |
-| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func passes at SS, TT and FF, shift -38.1 ps SS, -13.0 ps FF (axi_araddr to u_axi/ar_word) | drt-6, top-drt-4 | met at the partition, open at the top |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-drt-4 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top +23.7 ps (sign-off, op_valid to the ingress clock gate) | drt-6, top-vt-3 | met |
+| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func +12.0 ps SS, +6.0 ps FF, shift +12.7 ps SS, +6.0 ps FF | drt-6, top-vt-3 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-vt-3 | met |
 | port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 44.2 ps of 55.5 at SS | drt-6 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.19%, top 0.78% (`make check-targets-*`) | drt-6, top-drt-4 | met |
+| SLVT share per level | at most 28% | partition 1.19%, top 1.15% (`make check-targets-*`) | drt-6, top-vt-3 | met |
 | partition utilization at RTL freeze | 54% | 54.01% placed scan netlist | drt-6 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-drt-4 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-drt-4 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-drt-4 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-vt-3 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-vt-3 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-vt-3 | met |
 | layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-6 | met at the partition |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-drt-4 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-drt-4 | met |
-| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers (one M4 short to VDD), DRC and LVS stopped at the stream's doubled standard cells | drt-6, top-drt-4 | met at the partition, open at the top |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-drt-1 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack | func SS setup -31.2 ps, shift SS hold -39.5 ps; func and shift FF pass; annotation, link and port register clocks pass | flat-2 (drt-6 with top-drt-4) | open |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-vt-3 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-vt-3 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes; top 14 pins up to 336 ps (12 on a net that a partition pin drives alone) | drt-6, top-vt-3 | met at the partition, open at the top |
+| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers, one an M4 short to VDD, which is also DRC's 2 M4.AUX.3 markers and LVS's one short; every other item passes | drt-6, top-vt-3 | met at the partition, open at the top |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-vt-3 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack | func SS setup -0.5 ps (u_part2 to u_part1's op clock gate, 596 ps of slew at the partition's input buffer); func FF, shift SS and shift FF pass; annotation, link and port register clocks (51.7 ps of 55.6) pass | flat-4 (drt-6 with top-vt-3) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
@@ -76,14 +77,26 @@ Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
 check on its final database.
 
-Open, each in signoff/pending: the top's 4 router markers, setup and
-shift-mode hold, slew, DRC and LVS (top-drt-4), and flat timing. The ECO
-stage (flow/spb/eco.tcl), which buffers the partitions' output nets and
-repairs on the routed database, has not completed on a route; a first try
-on top-drt-4 read the extraction with both corners loaded, saw no setup
-miss and 349 false hold misses, and was stopped. It now writes the
-extraction and reads it back for each corner, as the finish stage does,
-whose figures match sign-off's. The partition did not need an ECO.
+Closed in top-vt-3: the top's setup and hold in both modes at every corner
+(sign-off's slack check passes, and its pending row is removed), by a
+metal-free ECO stage (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl) that
+swaps threshold flavours on the routed database and checks that no cell is
+added, moved or removed; the DRC's M6.AUX.3 markers of top-drt-4, gone with
+the mended stream; flat timing in three of four sessions.
+
+Open, each in signoff/pending: the top's 4 router markers and the short
+that DRC and LVS see there, slew on 14 pins, and flat timing's func SS
+session (top-vt-3, flat-4). Both slew and the flat miss need buffers: the
+12 staging registers on shf_out_data[245] hang on a partition output pin
+with no buffer, and u_ingress/_1510_ drives op_valid into all four
+partitions (the flat run finds 596 ps of slew at u_part1's input buffer;
+the partition's Liberty view carries no slew limit on its inputs, so
+neither sign-off run sees it, which is a weakness of judging the top on
+views). The routed ECO (flow/spb/eco_shift.tcl, flow/spb/eco.tcl) adds those
+buffers, but its detailed route routes the whole top again (pass 0 ended at
+26,043 markers, as a route from nothing does) and was stopped; its first
+tries broke 4,094 nets and stopped at DRT-1231 (runs/top-eco-1.rst). The
+partition did not need an ECO.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
@@ -132,6 +145,8 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
+| `make vt-eco-spb` | the top's metal-free ECO on its routed database: threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
+| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then partition output buffers and slew, setup and hold repair in func mode, and a detailed route (flow/spb/eco.tcl); not in the finish chain |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
 The three target checks take other inputs from `TARGETS_ODB`,
@@ -175,7 +190,9 @@ latency).
 
 On sign-off outputs it ran twice: flat-1 (the partition's drt-6 and the
 top's top-drt-1) failed on slack in every session, and flat-2 (drt-6 with
-top-drt-4) in two of four, as signoff/pending states (runs/top-route-4.rst). It was first run on stand-ins: the partition's clock-tree database
+top-drt-4) in two of four (runs/top-route-4.rst); flat-3 (drt-6 with
+top-vt-2) failed func SS, and flat-4 (drt-6 with top-vt-3) fails func SS
+alone, on setup, as signoff/pending states (runs/top-eco-1.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
@@ -206,7 +223,7 @@ takes hours. The steps, in order:
 |---|---|
 | `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (the partition finishes from its routed database; `FINISH_FROM=eco` puts the ECO stage in for both levels) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing, ECO (partition output buffers and repair on extracted parasitics) and finish (GDS); `FINISH_FROM=routed` leaves the ECO out |
+| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `FINISH_FROM=routed` leaves the ECO out, and `FINISH_FROM=eco` takes the routed ECO, whose detailed route takes hours |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
