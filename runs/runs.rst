@@ -509,3 +509,13 @@ estimate.
      - n/a
      - drt-6 and top-vt-3 sign-off outputs
      - top-eco-1.rst
+   * - flat-5
+     - spb with four spb_part
+     - flat timing with the new slew check, four sessions: all fail
+     - -0.5 (func, SS)
+     - -0.5
+     - func +12.0 (SS), +1.4 (FF); shift +11.1 (SS), +1.4 (FF)
+     - n/a
+     - slew: SS 615 top pins and 129 in the copies over 320 ps; FF 55 in u_part1 and u_part2
+     - drt-6 and top-vt-3 sign-off outputs
+     - top-eco-1.rst

@@ -143,6 +143,20 @@ Checks on top-vt-3's final database and sign-off outputs
   320 ps. The partition's Liberty view has no slew limit on its input pins,
   so neither sign-off run sees that slew, and the top's flow on the view
   reads the path at +107.6 ps. It needs a buffer, and so a routed ECO.
+- ``make check-flat-timing`` with the slew check added to the script
+  (flat-5, the same sign-off outputs): FLAT TIMING FAIL, 4 of 4 sessions.
+  Every pin is held to its Liberty slew limit at the top and in each copy.
+  At SS, in both modes, 615 pins of the top are over 320 ps (worst
+  wire2062/A at 420 ps; most are the staging registers on shf_out_data
+  nets, which a partition output pin drives alone, at up to 410 ps), and
+  129 pins inside the copies (the input buffers and the hold buffers on the
+  input nets; worst u_part1/input142/A at 596 ps, u_part0 10 pins, u_part1
+  54, u_part2 51, u_part3 14). At FF, 29 pins in u_part1 and 26 in u_part2
+  (worst u_part1/hold4317/A at 475 ps), the south partitions' inputs. The
+  top's sign-off, on the partition's view, finds 14 pins up to 336 ps: on
+  the view those nets' slew reads lower than the partition's own output
+  buffers give in the flat run, and the view has no slew limit on its
+  inputs. Both need buffers at the top.
 - ``make check-ir-levels``: 0.294% + 1.029% = 1.323%, limit 3.0%, PASS.
 - ``make check-targets-spb``: SLVT 1.15%, the floor plan check passes:
   TARGET CHECK PASS.
@@ -155,4 +169,5 @@ window, at the first of them (x = 9.73 um), an M6 shape 0.18 um tall
 via's own. That run's stream still drew the top's VIA56 cell under the name
 that a different partition via cell has. In the same window of top-vt-3,
 whose stream renames the top's cell, that shape is gone and so are the
-markers.
+markers. A second draw of deck windows (``--only drc --seed 2``, another 182
+of the 910) found the same 2 M4.AUX.3 markers at the short and no other.

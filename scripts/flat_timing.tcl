@@ -242,6 +242,54 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# SLEW
+# Every pin against its Liberty slew limit (320 ps on the kit's cell
+# inputs), at each level. The partition's Liberty view has no limit on its
+# input pins, so the top's sign-off cannot see the slew that a top net brings
+# into a copy's input buffer; here the buffer's own pin is judged. Judged at
+# both corners; the slow one binds.
+step slew
+set slew_report $out_dir/slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set handle [open $slew_report]
+set slew_lines [split [read $handle] \n]
+close $handle
+foreach level $levels {
+  set over($level) 0
+  set worst_slew($level) {}
+}
+set unparsed {}
+foreach line $slew_lines {
+  set line [string trim $line]
+  if { $line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [regexp {^-+$} $line] } {
+    continue
+  }
+  if { [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)$} $line -> pin limit slew slack] } {
+    set level top
+    foreach copy $copy_names {
+      if { [string match $copy/* $pin] } {
+        set level $copy
+      }
+    }
+    incr over($level)
+    if { $worst_slew($level) eq {} || $slack < [lindex $worst_slew($level) 1] } {
+      set worst_slew($level) [list $pin $slack $slew $limit]
+    }
+  } else {
+    lappend unparsed $line
+  }
+}
+verdict [expr { [llength $unparsed] == 0 }] slew/report \
+  "[llength $unparsed] unparsed lines in slew.rpt[expr { [llength $unparsed] ? {: } : {} }][lindex $unparsed 0]"
+foreach level $levels {
+  if { $over($level) } {
+    lassign $worst_slew($level) pin slack slew limit
+    verdict 0 slew/$level "$over($level) pins over their limit, worst $pin at $slew (limit $limit, in the report's unit)"
+  } else {
+    verdict 1 slew/$level "no pin over its limit"
+  }
+}
+
 # PATH REPORTS
 step reports
 set report_options {-format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1}

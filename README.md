@@ -24,8 +24,10 @@ hold (top-vt-3, runs/top-eco-1.rst). Its sign-off run ends in SIGNOFF OPEN
 with 25 checks passed: setup and hold pass in both modes at SS, TT and FF,
 and the misses left, each under a pending row, are the router's 4 markers
 with their one short (routing, the DRC's 2 M4.AUX.3 markers and LVS) and
-slew over 320 ps on 14 pins. Flat timing passes 3 of its 4 sessions; func
-SS misses setup by 0.5 ps on one path between two partitions. The ECO that
+slew over 320 ps on 14 pins. Flat timing's slack passes in 3 of its 4 sessions; func
+SS misses setup by 0.5 ps on one path between two partitions, and its slew
+check, new in flat-5, finds 744 pins over the limit at SS that the views
+hide from the top's sign-off. The ECO that
 adds buffers (flow/spb/eco.tcl) needs a detailed route of the whole top,
 about four hours, and has not been completed.
 
@@ -56,7 +58,7 @@ involve an SRAM rest on the typical-only fakeram model and are estimates.
 | signal slew at SS | at most 320 ps (Liberty) | partition passes; top 14 pins up to 336 ps (12 on a net that a partition pin drives alone) | drt-6, top-vt-3 | met at the partition, open at the top |
 | DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers, one an M4 short to VDD, which is also DRC's 2 M4.AUX.3 markers and LVS's one short; every other item passes | drt-6, top-vt-3 | met at the partition, open at the top |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-vt-3 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack | func SS setup -0.5 ps (u_part2 to u_part1's op clock gate, 596 ps of slew at the partition's input buffer); func FF, shift SS and shift FF pass; annotation, link and port register clocks (51.7 ps of 55.6) pass | flat-4 (drt-6 with top-vt-3) | open |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | hold and port register clocks (51.7 ps of 55.6) pass in every session; func SS setup -0.5 ps (u_part2 to u_part1's op clock gate); slew at SS over 320 ps on 615 top pins and 129 in the copies, worst 596 ps at u_part1's input buffer, and at FF on 55 pins in the south copies | flat-5 (drt-6 with top-vt-3) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
@@ -71,7 +73,7 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's final database).
+(top-drt-1, and again on top-drt-4's and top-vt-3's final databases).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
@@ -82,17 +84,21 @@ Closed in top-vt-3: the top's setup and hold in both modes at every corner
 metal-free ECO stage (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl) that
 swaps threshold flavours on the routed database and checks that no cell is
 added, moved or removed; the DRC's M6.AUX.3 markers of top-drt-4, gone with
-the mended stream; flat timing in three of four sessions.
+the mended stream; the scan shift through all 20 chains and the target
+and IR checks again, on top-vt-3's final database.
 
 Open, each in signoff/pending: the top's 4 router markers and the short
-that DRC and LVS see there, slew on 14 pins, and flat timing's func SS
-session (top-vt-3, flat-4). Both slew and the flat miss need buffers: the
+that DRC and LVS see there, slew on 14 pins, and flat timing (top-vt-3,
+flat-5): setup -0.5 ps in func SS and slew in every session. Flat, the slew
+is over 320 ps on 615 top pins and 129 pins inside the copies at SS, where
+the top's sign-off on the partition's view sees 14. All of it needs buffers: the
 12 staging registers on shf_out_data[245] hang on a partition output pin
 with no buffer, and u_ingress/_1510_ drives op_valid into all four
-partitions (the flat run finds 596 ps of slew at u_part1's input buffer;
-the partition's Liberty view carries no slew limit on its inputs, so
-neither sign-off run sees it, which is a weakness of judging the top on
-views). The routed ECO (flow/spb/eco_shift.tcl, flow/spb/eco.tcl) adds those
+partitions (the flat run finds 596 ps of slew at u_part1's input buffer).
+The partition's Liberty view carries no slew limit on its inputs and reads
+its outputs' slew lower than the flat run, so the top's sign-off on the
+views does not see most of it: a weakness of judging the top on views,
+which only the flat run's slew check covers. The routed ECO (flow/spb/eco_shift.tcl, flow/spb/eco.tcl) adds those
 buffers, but its detailed route routes the whole top again (pass 0 ended at
 26,043 markers, as a route from nothing does) and was stopped; its first
 tries broke 4,094 nets and stopped at DRT-1231 (runs/top-eco-1.rst). The
@@ -179,10 +185,11 @@ file, a crash or a missing verdict line fails it.
 | check_setup | no warning, unconstrained endpoints counted |
 | setup | worst slack at least 0 at SS (at FF it is reported only) |
 | hold | worst slack at least 0 at SS and FF |
+| slew | no pin over its Liberty slew limit, at the top and in each copy, at SS and FF; the partition's Liberty view has no limit on its input pins, so this is the one check of the slew that a top net brings into a copy |
 | port register clocks (func) | every register on a path through a partition pin, inside the copy or at the top, within 5% of the core_clk period or 30 ps (whichever is larger) of the mean arrival over all core_clk registers of both levels |
 
 Each session writes build/checks/flat/MODE_CORNER/ with sta.log (the PASS,
-FAIL and NOTE lines), check_setup.rpt, annotation.rpt, setup.rpt, hold.rpt,
+FAIL and NOTE lines), check_setup.rpt, annotation.rpt, slew.rpt, setup.rpt, hold.rpt,
 boundary_setup.rpt and boundary_hold.rpt (worst paths through partition
 pins) and, in func mode, port_registers.rpt with the arrival of every port
 register. The NOTE lines give each level's insertion delay (mean clock
@@ -191,8 +198,10 @@ latency).
 On sign-off outputs it ran twice: flat-1 (the partition's drt-6 and the
 top's top-drt-1) failed on slack in every session, and flat-2 (drt-6 with
 top-drt-4) in two of four (runs/top-route-4.rst); flat-3 (drt-6 with
-top-vt-2) failed func SS, and flat-4 (drt-6 with top-vt-3) fails func SS
-alone, on setup, as signoff/pending states (runs/top-eco-1.rst). It was first run on stand-ins: the partition's clock-tree database
+top-vt-2) failed func SS, and flat-4 (drt-6 with top-vt-3) failed func SS
+alone, on setup. flat-5, on the same outputs with the slew check added,
+fails all four sessions on slew and func SS on setup, as signoff/pending
+states (runs/top-eco-1.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
