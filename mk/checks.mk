@@ -114,3 +114,14 @@ $(addprefix check-targets-,$(TARGETS_BLOCKS)):
 
 check-ir-levels:
 	env PART_REPORT=$(IR_PART_REPORT) TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/check_ir_levels.tcl
+
+# THE METAL-FREE ECO'S GUARD
+# check_flavour_only (flow/spb/eco_common.tcl) on the routed top with good
+# and bad edits; it must stop on a moved, resized or new cell.
+FLAVOUR_DB ?= build/spb/routed.odb
+.PHONY: test-flavour-guard
+test-flavour-guard:
+	@mkdir -p build/checks
+	@env FLAVOUR_DB=$(FLAVOUR_DB) openroad -no_init -exit tests/check_flavour_only.tcl > build/checks/flavour_guard.log 2>&1; \
+	grep -E '^(PASS|FAIL|FLAVOUR GUARD)' build/checks/flavour_guard.log; \
+	grep -qx 'FLAVOUR GUARD TEST PASS' build/checks/flavour_guard.log

@@ -477,7 +477,7 @@ estimate.
      - +6.0 (FF), every mode and corner passes
      - n/a
      - the route's 4 markers; M4.AUX.3 2
-     - 232 + 17 cells swapped
+     - 232 cells swapped, 17 clock swaps
      - top-eco-1.rst
    * - flat-3
      - spb with four spb_part
@@ -497,7 +497,7 @@ estimate.
      - +6.0 (FF), every mode and corner passes
      - n/a
      - the route's 4 markers; M4.AUX.3 2; 1 LVS short
-     - 232 + 15 cells swapped; SLVT 1.15%
+     - 232 cells swapped, 15 clock swaps on 13 cells; SLVT 1.15%
      - top-eco-1.rst
    * - flat-4
      - spb with four spb_part

@@ -77,9 +77,9 @@ and checks that no cell was added, moved or removed.
   (10 cells, then 16), slew swaps as before (206 and 42 drivers, 232 cells in
   all), and the SPEF from flow/spb/extract.tcl. A second session
   (flow/spb/vt_eco_shift.tcl, shift SDC, scan_en free) brought the capture
-  clock of the shift-mode hold misses earlier: 17 clock buffers and gates
-  below the ports' reference register took a faster flavour, the one
-  nearest the register first (u_axi's ar, aw and w branches, the divider's
+  clock of the shift-mode hold misses earlier: 17 swaps, each giving a clock
+  buffer or gate below the ports' reference register the next faster
+  flavour, the one nearest the register first (u_axi's ar, aw and w branches, the divider's
   gate and the divider's delay buffers; the last, for a flow miss of 0.6 ps,
   was clkbuf_1_1_0_core_clk, a level-1 buffer of the top's register tree).
   Sign-off: SIGNOFF FAIL with 24 checks passed; every slack item passed, and
@@ -89,10 +89,18 @@ and checks that no cell was added, moved or removed.
   bound of 55.6 ps; the swap of clkbuf_1_1_0_core_clk had moved the top's
   mean insertion from 482.2 to 474.3 ps.
 - top-vt-3: a clock cell that clocks more than a tenth of the top's
-  registers now stays. 15 clock cells took a faster flavour, and the loop
+  registers now stays. 15 swaps on 13 clock cells (two gates went from R to
+  L and then SL), and the loop
   stopped at delaybuf_21_core_clk (2,142 registers). Flow shift hold: SS
   +0.8 ps, FF -2.9 ps (TNS -11.3 ps), which the flow's reference register
   reads 8 to 13 ps worse than sign-off. The top finishes from this database.
+
+Both sessions end with the same guard (check_flavour_only in
+flow/spb/eco_common.tcl). ``make test-flavour-guard`` on the routed database
+passes it an unchanged database and a flavour swap, and it stopped a moved
+cell (FLW-0623), a resized one (FLW-0624) and a new one (FLW-0622). With the
+guard moved into that procedure, both sessions wrote the same databases,
+byte for byte, as before.
 
 Sign-off run (top-vt-3)
 -----------------------

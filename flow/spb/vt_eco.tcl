@@ -123,30 +123,8 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 
 # CHECK
-# No cell may be added, removed or moved, and a changed cell keeps its name
-# but for the flavour.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    utl::error FLW 622 "$name is new; this stage only swaps flavours."
-  }
-  lassign [dict get $before $name] location master orient
-  if { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
-    utl::error FLW 623 "$name moved; this stage only swaps flavours."
-  }
-  set now [[$inst getMaster] getName]
-  if { $now ne $master } {
-    if { [regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] } {
-      utl::error FLW 624 "$name changed from $master to $now, not in flavour alone."
-    }
-    incr changed
-  }
-}
-if { [llength [$block getInsts]] != [dict size $before] } {
-  utl::error FLW 625 "The stage removed cells."
-}
-utl::info FLW 626 "$changed cells changed flavour; none was added, moved or removed."
+# No cell added, removed or moved; flavours alone change (flow/spb/eco_common.tcl).
+check_flavour_only $block $before
 
 report_stage vt_eco
 write_db $out_dir/vt_eco.odb.tmp

@@ -176,23 +176,8 @@ for { set round 0 } { $round < 40 } { incr round } {
 utl::info FLW 636 "$swaps clock cells take a faster flavour."
 
 # CHECK
-# As in flow/spb/vt_eco.tcl: no cell added, moved or removed.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    utl::error FLW 637 "$name is new; this stage only swaps flavours."
-  }
-  lassign [dict get $before $name] location master orient
-  if { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
-    utl::error FLW 638 "$name moved; this stage only swaps flavours."
-  }
-  if { [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] } {
-    utl::error FLW 639 "$name changed from $master, not in flavour alone."
-  }
-}
-if { [llength [$block getInsts]] != [dict size $before] } {
-  utl::error FLW 640 "The stage removed cells."
-}
+# No cell added, removed or moved; flavours alone change (flow/spb/eco_common.tcl).
+check_flavour_only $block $before
 
 report_stage vt_eco_shift
 write_db $out_dir/vt_eco_shift.odb.tmp

@@ -152,6 +152,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
 | `make vt-eco-spb` | the top's metal-free ECO on its routed database: threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
+| `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then partition output buffers and slew, setup and hold repair in func mode, and a detailed route (flow/spb/eco.tcl); not in the finish chain |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
