@@ -28,12 +28,15 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 ROUTE_THREADS ?= 8
 
 # The stage that each block finishes from: the partition's routed database
-# met every sign-off target without an ECO (drt-6), and the top finishes from
-# its metal-free ECO (flow/spb/vt_eco.tcl), since the detailed route of its
-# full ECO stopped on broken nets (top-eco-1).
+# met every sign-off target without an ECO (drt-6). The top finishes from its
+# metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
+# swaps threshold flavours on the database that VT_FROM_spb names: its full
+# ECO with partition pin buffers and a route of its own (flow/spb/eco.tcl),
+# or with VT_FROM_spb=routed the route stage's database as it stands.
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := routed
 FINISH_FROM_spb := vt_eco_shift
+VT_FROM_spb ?= eco
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
@@ -48,10 +51,10 @@ VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
-# The top's ECO buffers its partitions' output nets (flow/spb/part_outputs.tcl),
+# The top's ECO buffers its partitions' pins (flow/spb/part_pins.tcl),
 # and starts from its shift-mode hold session (TOP ECO below), which hands it
 # the nets to route; it routes the route stage's last markers' nets again.
-ECO_SCRIPTS_spb := flow/spb/part_outputs.tcl flow/spb/eco_common.tcl
+ECO_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/eco_common.tcl
 ECO_FROM_spb_part := routed
 ECO_FROM_spb := eco_shift
 ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt build/spb/routed.spef
@@ -193,34 +196,37 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 SHIFT_SDC_spb := constraints/spb_shift.sdc
 
 # TOP EXTRACTION
-# The routed database's SPEF, from a session that writes no database, for the
-# ECO stages (flow/spb/extract.tcl).
-build/spb/extract.inputs: build/spb/routed.odb FORCE
-	$(call inputs,build/spb/routed.odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/spb/setup.tcl)
+# A routed database's SPEF, from a session that writes no database, for the
+# ECO stages (flow/spb/extract.tcl): routed.spef and eco.spef.
+define top_extract
+build/spb/extract_$(1).inputs: build/spb/$(1).odb FORCE
+	$$(call inputs,build/spb/$(1).odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/spb/setup.tcl)
 
-build/spb/routed.spef: build/spb/extract.inputs
-	$(call run,extract,openroad -no_init -exit flow/spb/extract.tcl)
-	@mv $@.tmp $@
+build/spb/$(1).spef: build/spb/extract_$(1).inputs
+	$$(call run,extract_$(1),env EXTRACT_FROM=$(1) openroad -no_init -exit flow/spb/extract.tcl)
+	@mv $$@.tmp $$@
+endef
+$(foreach stage,routed eco,$(eval $(call top_extract,$(stage))))
 
 # TOP METAL-FREE ECO
-# Threshold flavour swaps on the routed database, with no cell added or moved
-# (flow/spb/vt_eco.tcl).
-build/spb/vt_eco.inputs: build/spb/routed.odb build/spb/routed.spef FORCE
-	$(call inputs,build/spb/routed.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
+# Threshold flavour swaps on the database that VT_FROM_spb names, with no
+# cell added or moved (flow/spb/vt_eco.tcl).
+build/spb/vt_eco.inputs: build/spb/$(VT_FROM_spb).odb build/spb/$(VT_FROM_spb).spef FORCE
+	$(call inputs,build/spb/$(VT_FROM_spb).odb build/spb/$(VT_FROM_spb).spef $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
 	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
 
 build/spb/vt_eco.odb: build/spb/vt_eco.inputs
-	$(call run,vt_eco,openroad -no_init -exit flow/spb/vt_eco.tcl)
+	$(call run,vt_eco,env VT_FROM=$(VT_FROM_spb) openroad -no_init -exit flow/spb/vt_eco.tcl)
 	@mv $@.tmp $@
 
 # Its second session brings the capture clock of shift-mode hold misses
 # earlier, again by flavour alone (flow/spb/vt_eco_shift.tcl).
-build/spb/vt_eco_shift.inputs: build/spb/vt_eco.odb build/spb/routed.spef FORCE
-	$(call inputs,build/spb/vt_eco.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/vt_eco_shift.tcl flow/spb/eco_common.tcl \
+build/spb/vt_eco_shift.inputs: build/spb/vt_eco.odb build/spb/$(VT_FROM_spb).spef FORCE
+	$(call inputs,build/spb/vt_eco.odb build/spb/$(VT_FROM_spb).spef $(call cts_scripts,spb) flow/spb/vt_eco_shift.tcl flow/spb/eco_common.tcl \
 	  flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_FILES_spb))
 
 build/spb/vt_eco_shift.odb: build/spb/vt_eco_shift.inputs
-	$(call run,vt_eco_shift,env SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/vt_eco_shift.tcl)
+	$(call run,vt_eco_shift,env VT_FROM=$(VT_FROM_spb) SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/vt_eco_shift.tcl)
 	@mv $@.tmp $@
 
 .PHONY: vt-eco-spb

@@ -1,14 +1,16 @@
-# The top's ECO, second session: slew, setup and hold repair in the
-# functional mode, with the top's flow-only timing (flow/spb/setup.tcl), on
-# the first session's database (flow/spb/eco_shift.tcl), and one incremental
-# route for both.
+# The top's ECO, second session: partition pin buffers, slew, setup and hold
+# repair in the functional mode, with the top's flow-only timing
+# (flow/spb/setup.tcl), on the first session's database
+# (flow/spb/eco_shift.tcl), and one incremental route for both.
 #
-# On top-drt-4 (top-eco-1) the repairs met setup and hold in the flow's view,
-# but the detailed route ended its first pass with 1,605,168 markers and
-# 4,094 nets whose routes broke apart, most of them nets that neither session
-# touched, and the router then stopped on signal 11. The top finishes from
-# its metal-free ECO instead (flow/spb/vt_eco.tcl); this stage stays for a
-# later route of the whole top, and `make eco-spb` runs it.
+# On this router the incremental detailed route is a route of the whole top:
+# its first pass found 26,043 markers in 17 minutes, as from nothing, and the
+# whole takes about four hours at 8 threads (top-eco-3). On top-drt-4 the
+# first try ended its first pass with 1,605,168 markers and 4,094 nets whose
+# routes broke apart, most of them nets that neither session touched, and
+# the router then stopped on signal 11 (top-eco-1); with the nets of the
+# changed cells' neighbours routed again as well, the first pass ran clean
+# (top-eco-3). `make eco-spb` runs it.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -68,12 +70,30 @@ foreach name [lsort -unique [concat $shift_nets $marker_nets]] {
 }
 utl::info FLW 603 "[llength $shift_nets] nets from the first session and [llength $marker_nets] with the route's markers are routed again."
 
-# The library's slew limit is 320 ps; the buffers take the repair's margin.
-source flow/spb/part_outputs.tcl
-buffer_partition_outputs [expr { 320.0 * (1.0 - $slew_margin / 100.0) }] BUFx4_ASAP7_75t_R
-repair_design -slew_margin $slew_margin
+# Setup and hold first, on the routed extraction, which describes every net
+# as it stands.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# Then the partition pins (flow/spb/part_pins.tcl), still on the extraction.
+# The view read the staging registers' slew about 1.25 times lower than the
+# flat run (336 against 420 ps, top-vt-3 and flat-5), so an output net is
+# buffered from 200 ps on its loads; an input pin is buffered from 200 ps at
+# the pin, since the partition's own wire to its input buffer lies beyond
+# it. On routed.odb this picks 237 output nets and 235 input pins, up to
+# 591 ps at u_part1/op_valid.
+source flow/spb/part_pins.tcl
+buffer_partition_outputs 200.0 BUFx4_ASAP7_75t_R
+buffer_partition_inputs 200.0 BUFx4_ASAP7_75t_R
+# repair_design judges the nets that the buffers split, which the extraction
+# no longer describes, so it runs on placement estimates for every net; with
+# the extraction alone its new nets had no parasitics (EST-0027, top-eco-3).
+# The library's slew limit is 320 ps; the buffers take the repair's margin.
+# The pin buffers only add delay before a hold check; setup after them is
+# reported here and judged on the new route's extraction.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+report_stage eco_repaired
 
 legalize_changed $block $before $far_displacement
 check_placement
@@ -114,6 +134,6 @@ write_db $out_dir/eco.odb.tmp
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
-read_extraction $out_dir/eco.spef
+read_extraction $out_dir/eco_session.spef
 report_design_area
 report_stage eco

@@ -1,4 +1,4 @@
-# The routed top's extraction, in a session that writes no database:
+# A routed top's extraction, in a session that writes no database:
 # extract_parasitics drops the router's patches from the database it reads,
 # and the ECO stages that time on this SPEF save their databases with the
 # patches in place. A first threshold-swap ECO that extracted in its own
@@ -9,7 +9,9 @@ source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set corners {slow}
 source flow/common/load.tcl
-read_db $::env(OUT_DIR)/routed.odb
+# EXTRACT_FROM names the database: routed or eco.
+set from $::env(EXTRACT_FROM)
+read_db $::env(OUT_DIR)/$from.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/routed.spef.tmp
+write_spef $::env(OUT_DIR)/$from.spef.tmp

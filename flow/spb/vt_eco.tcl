@@ -1,14 +1,13 @@
-# The top's metal-free ECO on its routed database: cells change threshold
+# The top's metal-free ECO on a routed database: cells change threshold
 # flavour only. ASAP7's R, L and SL cells of one name share their outline,
 # pins and obstructions on every metal and differ only in the threshold
 # layers, so the routes stand as they are and no cell moves; the stream
 # draws the new flavours.
 #
-# The ECO that adds and moves cells (flow/spb/eco_shift.tcl, flow/spb/eco.tcl)
-# needs a detailed route of its own. On top-drt-4 that route stopped after
-# its first pass with 1,605,168 markers and 4,094 broken nets, most of them
-# nets that the ECO did not touch (top-eco-1), and a full route of the top
-# takes about four hours, so the top finishes from this stage.
+# VT_FROM names the database and its SPEF (flow/spb/extract.tcl): eco, the
+# full ECO with its own route (flow/spb/eco_shift.tcl, flow/spb/eco.tcl), or
+# routed, the route stage's. The top finished from routed through this stage
+# while the full ECO's route had not yet run to its end (top-vt-3).
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -19,7 +18,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/spb/eco_common.tcl
 
-read_db $out_dir/routed.odb
+read_db $out_dir/$::env(VT_FROM).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
@@ -27,7 +26,7 @@ top_flow_timing
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-read_corners $out_dir/routed.spef
+read_corners $out_dir/$::env(VT_FROM).spef
 report_stage vt_eco_initial
 set before [record_cells $block]
 

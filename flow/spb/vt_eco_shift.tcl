@@ -28,7 +28,7 @@ read_constraints $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-read_corners $out_dir/routed.spef
+read_corners $out_dir/$::env(VT_FROM).spef
 report_stage vt_eco_shift_initial
 set before [record_cells $block]
 # Swapped cells mark their nets for the global router, whose callback needs
