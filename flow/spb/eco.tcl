@@ -10,7 +10,9 @@
 # routes broke apart, most of them nets that neither session touched, and
 # the router then stopped on signal 11 (top-eco-1); with the nets of the
 # changed cells' neighbours routed again as well, the first pass ran clean
-# (top-eco-3). `make eco-spb` runs it.
+# (top-eco-3); with more changes it stopped on a pin without an access point
+# (top-eco-4), so every net is now routed from its guides. `make eco-spb`
+# runs it.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -124,6 +126,23 @@ dict for {name net} [neighbour_nets $block $before 1.0] {
 }
 utl::info FLW 601 "[dict size $changed] changed nets and $neighbours nets of their neighbours routed again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Every other signal and clock net loses its wires too and keeps its guides.
+# The router routes the whole top again in any case (top-eco-3), and with
+# the old wires in place it stopped 4 s into its first pass on a pin that
+# the ECO did not touch, u_shuffle/u_staging/buffer_data[165]_reg/SE
+# without an access point (DRT-1231), once with the changed cells' nets
+# alone (top-eco-2) and once with their neighbours' as well and 472
+# partition pin buffers (top-eco-4). top-drt-4, routed from its guides
+# alone, met no such pin.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 605 "$cleared more nets lose their wires and are routed from their guides."
 
 # DETAILED ROUTE
 # At most 16 passes, so that a marker the router cannot clear ends the stage
