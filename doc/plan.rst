@@ -58,7 +58,7 @@ Throughput
 An FMA reads 12 beats and writes 4 in each partition, and four banks give 16
 accesses in four cycles. One warp instruction every four cycles is therefore
 reached only when the stream loads every bank equally and no access waits at
-a bank for another. That is our reading of "sources avoid bank conflicts",
+a bank for another. That is the plan's reading of "sources avoid bank conflicts",
 and it is judged cycle by cycle.
 
 A collector receives its op at A+5 and reads beats 0 to 3 of its sources at
@@ -240,7 +240,7 @@ the core straps at the halo and the first row past it would have one rail
 without a strap.
 
 The static IR drop is limited to 3% per rail in all. The drops of the two
-levels add, so we give 1.0% to the inside of the partition and 2.0% to the
+levels add, so the plan gives 1.0% to the inside of the partition and 2.0% to the
 top's mesh, each 256x64 macro taken at 1.2 mW.
 
 Budgets

@@ -1,9 +1,8 @@
 Bench, coverage and mutants at RTL freeze
 =========================================
 
-We ran coverage at both levels for the first time, gave the surviving
-mutants of bench-1 better tests, and checked review case R4 against the
-RTL. The bench still has the same eleven runs, which take 2.5 s together.
+Coverage ran at both levels for the first time, the surviving mutants of
+bench-1 got better tests, and review case R4 was checked against the RTL. The bench still has the same eleven runs, which take 2.5 s together.
 The partition is tested where it stands, in all four placements.
 
 Coverage
@@ -89,14 +88,14 @@ cancelled on link loss. The plan says that a collector keeps first place
 on a bank only until the fourth beat of its source, and that a bank is
 never idle while a request for it waits. The interface says that the
 unsent beats of a started ST are cancelled, and that an LD that has sent
-nothing runs again from beat 0. From these we expect every other access at
-the held bank to be served while the holder waits and after its source is
+nothing runs again from beat 0. It follows that every other access at the
+held bank is served while the holder waits and after its source is
 cancelled.
 
 The test is in ``test=linkloss``. A store in partition 1 gets six request
 credits, so it sends four address beats and two beats of ``rb`` (r7, bank
 3) and then waits, and its collector was last granted bank 3 in
-mid-source. We then check these steps:
+mid-source. The test then checks these steps:
 
 1. An FFMA of another warp with every source in bank 3 must complete in
    partition 1 while the store still waits.
@@ -112,7 +111,7 @@ The RTL passes. The log line in ``ci/signoff_top`` is::
 
     linkloss: FFMA at the waiting store's bank released by partition 1 31 cycles after it was queued
 
-To see the test fail, we built a scratch copy of the RTL whose arbiter
+To see the test fail, it ran on a scratch copy of the RTL whose arbiter
 keeps the hold until the holder's last beat is granted, whether or not the
 holder still asks. With the earlier link-loss cases taken out, the run
 stopped at::
@@ -183,8 +182,8 @@ Open
   cycles in the release merge and the next shuffle's last beat is written
   in that cycle. This needs all four release paths to set in one cycle
   right after a shuffle release, and the mutant then moves one bank write
-  one cycle earlier. We found no stream that reaches this with two
-  collectors.
+  one cycle earlier. No stream that reaches this with two collectors
+  was found.
 - Partition, arbiter ``first`` of one bank stuck or not updated (8, 94),
   and the release merge's ``first`` not reset (13). These change only the
   order of grants. The lockstep runs show no difference between the

@@ -36,8 +36,8 @@ round, and the second round stopped inside OpenROAD::
 
     [ERROR GRT-0183] Net clknet_0_gen_collector\[1\].u_collector\/gen_store\[0\].gen_beat\[1\].gated_clk: heap underflow during 3D maze routing.
 
-We routed the same clock-tree database globally three ways and read every
-flop's clock arrival at FF, one corner loaded:
+The same clock-tree database was routed globally three ways, and every
+flop's clock arrival was read at FF, one corner loaded:
 
 =================================  =======  ======  ======  =======
 clock layers, M2 and M3 adjustment  min     median  p95     max

@@ -151,9 +151,9 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
-| `make vt-eco-spb` | the top's metal-free ECO on its routed database: threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco` by default, or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
-| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then partition output buffers and slew, setup and hold repair in func mode, and a detailed route (flow/spb/eco.tcl); not in the finish chain |
+| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, and a detailed route of every net from its guides (flow/spb/eco.tcl); about four hours at 8 threads |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
 The three target checks take other inputs from `TARGETS_ODB`,
@@ -233,7 +233,7 @@ takes hours. The steps, in order:
 |---|---|
 | `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (the partition finishes from its routed database; `FINISH_FROM=eco` puts the ECO stage in for both levels) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `FINISH_FROM=routed` leaves the ECO out, and `FINISH_FROM=eco` takes the routed ECO, whose detailed route takes hours |
+| `finish-spb` | top flow through detailed routing, the routed ECO with its own detailed route, its extraction, the metal-free ECO on it (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `VT_FROM_spb=routed` puts the metal-free ECO on the route stage's database instead, and `FINISH_FROM=routed` leaves both ECOs out |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
