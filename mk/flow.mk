@@ -30,13 +30,14 @@ ROUTE_THREADS ?= 8
 # The stage that each block finishes from: the partition's routed database
 # met every sign-off target without an ECO (drt-6). The top finishes from its
 # metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
-# swaps threshold flavours on the database that VT_FROM_spb names: its full
-# ECO with partition pin buffers and a route of its own (flow/spb/eco.tcl),
-# or with VT_FROM_spb=routed the route stage's database as it stands.
+# swaps threshold flavours on the database that VT_FROM_spb names: the route
+# stage's (routed, top-vt-3), or with VT_FROM_spb=eco the full ECO with
+# partition pin buffers and a route of its own (flow/spb/eco.tcl), whose
+# first complete route left 53 nets unrouted (top-eco-5).
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := routed
 FINISH_FROM_spb := vt_eco_shift
-VT_FROM_spb ?= eco
+VT_FROM_spb ?= routed
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb

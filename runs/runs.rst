@@ -519,3 +519,33 @@ estimate.
      - slew: SS 615 top pins and 129 in the copies over 320 ps; FF 55 in u_part1 and u_part2
      - drt-6 and top-vt-3 sign-off outputs
      - top-eco-1.rst
+   * - top-eco-4
+     - spb
+     - routed ECO with 237 partition output and 235 input pin buffers; detailed route stopped 4 s into pass 0 (DRT-1231 at buffer_data[165]_reg/SE)
+     - flow +13.9 before the pin buffers, -9.9 after (placement estimates)
+     - n/a
+     - flow FF -11.4 (placement estimates)
+     - n/a
+     - n/a
+     - 980 changed nets
+     - top-eco-2.rst
+   * - top-eco-5
+     - spb
+     - as top-eco-4 with every net routed from its guides (17 passes, 3 h 21 min), metal-free ECO on it, finish, sign-off run: SIGNOFF FAIL
+     - +19.3
+     - 0
+     - func +12.7 (SS), +6.7 (FF); shift -29.7 (FF) on unrouted AXI4-Lite input nets
+     - n/a
+     - 0 router markers, no judged DRC marker; 53 nets unrouted (no guides), open in routing and LVS
+     - 27,707 cells; 176 slew swaps; power 105.02 mW (estimate)
+     - top-eco-2.rst
+   * - flat-6
+     - spb with four spb_part
+     - flat timing, four sessions: all fail (annotation on top-eco-5's 53 unrouted nets)
+     - -1.3 (func, SS; ls1_in_data[19] into u_part1)
+     - -1.3
+     - func +13.1 (SS), +1.4 (FF); shift -17.9 (SS), -13.2 (FF) on the unrouted AXI4-Lite nets
+     - n/a
+     - slew: SS 11 top pins over 320 ps (new partition output buffers' inputs), none in the copies; FF none
+     - drt-6 and top-eco-5 sign-off outputs
+     - top-eco-2.rst

@@ -127,6 +127,40 @@ dict for {name net} [neighbour_nets $block $before 1.0] {
 utl::info FLW 601 "[dict size $changed] changed nets and $neighbours nets of their neighbours routed again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Every net of two pins or more needs guides, since the detailed route
+# routes no net without them and reports nothing. In top-eco-5 the 98 nets
+# of the shift session (flow/spb/eco_shift.tcl), whose wires that session
+# took off, kept no guides through the incremental global route, though
+# each was taken off one pin and put back; 53 of them stayed unrouted, and
+# sign-off found them open. The whole top is routed again below in any
+# case, so a full global route gives every net its guides.
+proc unguided_nets { block } {
+  set names {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+    if { $pins >= 2 && [llength [$net getGuides]] == 0 } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unguided [unguided_nets $block]
+utl::info FLW 606 "[llength $unguided] nets without guides after the incremental global route[expr { [llength $unguided] ? ": [lrange $unguided 0 4]" : "" }]."
+if { ![info exists ::env(ECO_FULL_GRT)] || $::env(ECO_FULL_GRT) } {
+  global_route -congestion_report_file $reports/eco_congestion.rpt
+  set unguided [unguided_nets $block]
+}
+if { [llength $unguided] } {
+  utl::error FLW 607 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
+if { [info exists ::env(ECO_STOP_AFTER_GRT)] } {
+  utl::info FLW 608 "Stopped after the global route (ECO_STOP_AFTER_GRT)."
+  exit 0
+}
+
 # Every other signal and clock net loses its wires too and keeps its guides.
 # The router routes the whole top again in any case (top-eco-3), and with
 # the old wires in place it stopped 4 s into its first pass on a pin that

@@ -27,9 +27,16 @@ with their one short (routing, the DRC's 2 M4.AUX.3 markers and LVS) and
 slew over 320 ps on 14 pins. Flat timing's slack passes in 3 of its 4 sessions; func
 SS misses setup by 0.5 ps on one path between two partitions, and its slew
 check, new in flat-5, finds 744 pins over the limit at SS that the views
-hide from the top's sign-off. The ECO that
-adds buffers (flow/spb/eco.tcl) needs a detailed route of the whole top,
-about four hours, and has not been completed.
+hide from the top's sign-off. The routed ECO that adds buffers
+(flow/spb/eco.tcl), with a buffer at each partition pin over 200 ps, was
+routed in full for the first time (top-eco-5, runs/top-eco-2.rst): 0 router
+markers, no judged marker in the DRC's window draw and no slew miss at
+sign-off, and flat slew over the limit on 11 pins where flat-5 found 744; but 53 nets of its shift-mode hold
+buffers got no guides and stayed unrouted, so its sign-off ends in SIGNOFF
+FAIL (routing and LVS opens, their parasitics, and shift-mode hold on
+those AXI4-Lite inputs). The top therefore still finishes from top-vt-3's
+chain; the ECO now gives every net guides before its route and stops if
+any net has none.
 
 ## Targets and results
 
@@ -104,6 +111,17 @@ buffers, but its detailed route routes the whole top again (pass 0 ended at
 tries broke 4,094 nets and stopped at DRT-1231 (runs/top-eco-1.rst). The
 partition did not need an ECO.
 
+The routed ECO's first complete route (top-eco-5, runs/top-eco-2.rst),
+with every net routed from its guides, ended at 0 router markers, and its
+sign-off found no judged DRC marker and no slew miss; flat, the copies'
+slew passed at SS and FF. 53 nets of the shift-mode hold buffers at the
+AXI4-Lite inputs had no guides after the incremental global route and were
+left unrouted, so routing and LVS find them open and shift-mode hold misses
+by up to 29.7 ps at FF on them. flow/spb/eco.tcl now runs a full global
+route after the incremental one and stops if any net of two pins or more
+has no guides (FLW-0607, seen to stop on those 53 nets); its next route
+takes about 3.5 hours at 8 threads.
+
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
 bench script, and it passed when the step was run again. That is a fault
@@ -151,7 +169,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
-| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco` by default, or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default, or `eco`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, and a detailed route of every net from its guides (flow/spb/eco.tcl); about four hours at 8 threads |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
@@ -202,7 +220,9 @@ top-drt-4) in two of four (runs/top-route-4.rst); flat-3 (drt-6 with
 top-vt-2) failed func SS, and flat-4 (drt-6 with top-vt-3) failed func SS
 alone, on setup. flat-5, on the same outputs with the slew check added,
 fails all four sessions on slew and func SS on setup, as signoff/pending
-states (runs/top-eco-1.rst). It was first run on stand-ins: the partition's clock-tree database
+states (runs/top-eco-1.rst). flat-6, on drt-6 with the routed ECO top-eco-5,
+fails all four sessions on the annotation of that run's 53 unrouted nets,
+and finds no slew miss inside the copies (runs/top-eco-2.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
@@ -233,7 +253,7 @@ takes hours. The steps, in order:
 |---|---|
 | `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (the partition finishes from its routed database; `FINISH_FROM=eco` puts the ECO stage in for both levels) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing, the routed ECO with its own detailed route, its extraction, the metal-free ECO on it (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `VT_FROM_spb=routed` puts the metal-free ECO on the route stage's database instead, and `FINISH_FROM=routed` leaves both ECOs out |
+| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `VT_FROM_spb=eco` puts the routed ECO with its own detailed route (hours) under the metal-free ECO, and `FINISH_FROM=routed` leaves both ECOs out |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
