@@ -82,6 +82,11 @@ In shift mode the flow read hold at -87.1 ps SS and -57.2 ps FF (TNS
 on 12 cells, axi_wdata[3] to u_axi/w_data[3]_reg, where the shift session
 had met it on routed.odb.
 
+.. image:: spb_eco_layout.png
+
+The finished top-eco-5 (build/spb/reports/layout.png of that finish): the
+four partitions, the spine down the middle and the M8 and M9 mesh.
+
 Sign-off of top-eco-5 (``signoff run signoff/spb.toml -j 7 --record``,
 18 min, on the finish from the metal-free ECO above): SIGNOFF FAIL, 23
 passed; failed: drc, parasitics, slack, electrical; open: routing, lvs.
@@ -116,9 +121,23 @@ ECO_STOP_AFTER_GRT=1), the check stopped on the same 53 nets.
 
 With the full global route in place (the default), the same session on
 eco_shift.odb was still in that global route after 15 minutes, single
-threaded, printing EST-0350 (missing route to pin) for the estimates it
-keeps; its outcome is not recorded here, and the next run of the stage is
-its first test.
+threaded and silent but for EST-0350 (missing route to pin); the session,
+like top-eco-5's, had not set the global route stage's layer adjustment
+(0.15 on M2 to M7, flow/spb/setup.tcl). With the adjustment set before the
+incremental route and the stage's ``-congestion_iterations 100 -verbose``,
+the full route was at its 25th extra iteration to remove overflow after
+about 15 minutes, where the global route stage (top-drt-4's) needed 6; it
+was still running when this record was written, so whether the full
+route converges, and in what time, is open.
+
+The project's checks on top-eco-5's final database: ``make check-scan-spb``
+passes (20 chains, 0 bits wrong), ``make check-targets-spb`` passes (SLVT
+300 of 27,707 cells, 1.08%, and the floorplan check), and ``make
+check-ir-levels`` passes (0.294% + 1.029% = 1.323% of 3%).
+
+With ``VT_FROM_spb=routed``, the default again, the metal-free ECO on
+routed.odb made the same swaps as top-vt-3: 206 and 42 slew rounds, 232
+cells, then 15 clock swaps on 13 cells.
 
 Flat timing on top-eco-5 (flat-6)
 ---------------------------------

@@ -47,6 +47,8 @@ report_stage eco_initial
 # cells lose their wires and are routed again.
 set before [record_cells $block]
 
+# The global route stage's layer adjustment (flow/spb/setup.tcl).
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
 # The first session's nets have lost their wires already. Each is taken off
 # one pin and put back, so that the incremental global route counts it as
@@ -133,7 +135,9 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # took off, kept no guides through the incremental global route, though
 # each was taken off one pin and put back; 53 of them stayed unrouted, and
 # sign-off found them open. The whole top is routed again below in any
-# case, so a full global route gives every net its guides.
+# case, so a full global route gives every net its guides, with the global
+# route stage's settings; without the layer adjustment, which this session
+# had left out, it had not ended after 15 minutes.
 proc unguided_nets { block } {
   set names {}
   foreach net [$block getNets] {
@@ -150,7 +154,7 @@ proc unguided_nets { block } {
 set unguided [unguided_nets $block]
 utl::info FLW 606 "[llength $unguided] nets without guides after the incremental global route[expr { [llength $unguided] ? ": [lrange $unguided 0 4]" : "" }]."
 if { ![info exists ::env(ECO_FULL_GRT)] || $::env(ECO_FULL_GRT) } {
-  global_route -congestion_report_file $reports/eco_congestion.rpt
+  global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/eco_congestion.rpt
   set unguided [unguided_nets $block]
 }
 if { [llength $unguided] } {
