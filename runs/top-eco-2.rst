@@ -125,10 +125,11 @@ threaded and silent but for EST-0350 (missing route to pin); the session,
 like top-eco-5's, had not set the global route stage's layer adjustment
 (0.15 on M2 to M7, flow/spb/setup.tcl). With the adjustment set before the
 incremental route and the stage's ``-congestion_iterations 100 -verbose``,
-the full route was at its 25th extra iteration to remove overflow after
-about 15 minutes, where the global route stage (top-drt-4's) needed 6; it
-was still running when this record was written, so whether the full
-route converges, and in what time, is open.
+the full route needed 34 extra iterations to remove overflow, where the
+global route stage (top-drt-4's) needed 6, and ended in about 20 minutes
+with 220,453 um of global wire; then no net of two pins or more was
+without guides, and the session stopped there (ECO_STOP_AFTER_GRT=1, a
+test setting that skips the detailed route).
 
 The project's checks on top-eco-5's final database: ``make check-scan-spb``
 passes (20 chains, 0 bits wrong), ``make check-targets-spb`` passes (SLVT

@@ -121,9 +121,9 @@ by up to 29.7 ps at FF on them. flow/spb/eco.tcl now runs a full global
 route after the incremental one, with the global route stage's layer
 adjustment, and stops if any net of two pins or more has no guides
 (FLW-0607, seen to stop on those 53 nets). In its first test that full
-route needed more than 25 rounds against overflow, where the global route
-stage needed 6, and had not ended; its detailed route takes about 3.5
-hours at 8 threads.
+route needed 34 rounds against overflow, where the global route stage
+needed 6, and ended in about 20 minutes with every net guided; the
+detailed route after it takes about 3.5 hours at 8 threads.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
