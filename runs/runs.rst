@@ -549,3 +549,13 @@ estimate.
      - slew: SS 11 top pins over 320 ps (new partition output buffers' inputs), none in the copies; FF none
      - drt-6 and top-eco-5 sign-off outputs
      - top-eco-2.rst
+   * - top-vt-4
+     - spb
+     - top-vt-3's chain rebuilt with the scripts that take their database by name (VT_FROM_spb=routed), finish, sign-off run: SIGNOFF OPEN
+     - +23.7
+     - 0
+     - +6.0 (FF), every mode and corner passes
+     - n/a
+     - as top-vt-3: the route's 4 markers; M4.AUX.3 2; 1 LVS short
+     - 232 cells swapped, 15 clock swaps on 13 cells; every sign-off figure equal to top-vt-3's
+     - top-eco-2.rst

@@ -138,7 +138,10 @@ check-ir-levels`` passes (0.294% + 1.029% = 1.323% of 3%).
 
 With ``VT_FROM_spb=routed``, the default again, the metal-free ECO on
 routed.odb made the same swaps as top-vt-3: 206 and 42 slew rounds, 232
-cells, then 15 clock swaps on 13 cells.
+cells, then 15 clock swaps on 13 cells. Finished and signed off again
+(top-vt-4), it ended in SIGNOFF OPEN with 25 passed and the same open
+checks, and every figure that sign-off records equal to top-vt-3's
+(runs/signoff.csv unchanged).
 
 Flat timing on top-eco-5 (flat-6)
 ---------------------------------
