@@ -125,3 +125,12 @@ test-flavour-guard:
 	@env FLAVOUR_DB=$(FLAVOUR_DB) openroad -no_init -exit tests/check_flavour_only.tcl > build/checks/flavour_guard.log 2>&1; \
 	grep -E '^(PASS|FAIL|FLAVOUR GUARD)' build/checks/flavour_guard.log; \
 	grep -qx 'FLAVOUR GUARD TEST PASS' build/checks/flavour_guard.log
+
+# THE VIEWS' CONSTRAINT MARGINS
+# raise_constraints (flow/common/view_margins.tcl) on small models: it must
+# raise exactly the named constraints and stop on inputs that it can't
+# rewrite.
+.PHONY: test-view-margins
+test-view-margins:
+	@mkdir -p build/checks
+	@tclsh tests/view_margins.tcl

@@ -2,7 +2,7 @@
 # Each step runs even when an earlier one failed; the summary line counts them.
 
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-xprop ci-signoff-part ci-signoff-top ci-flow-part ci-early-part ci-early-top ci-floorplan
+CI_STEPS := ci-model ci-xprop ci-view-margins ci-signoff-part ci-signoff-top ci-flow-part ci-early-part ci-early-top ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -47,3 +47,6 @@ ci-early-top: synth-spb
 
 ci-floorplan: place-spb_part
 	$(MAKE) --no-print-directory check-floorplan
+
+ci-view-margins:
+	$(MAKE) --no-print-directory test-view-margins

@@ -12,4 +12,93 @@ read_constraints [lmap file $::env(SDC) { file join $out_dir views $file }]
 source flow/common/scan_timing.tcl
 read_spef $out_dir/final/$design.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/views/${design}_$corner.lib
+set lib $out_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib.model
+
+# ON-CHIP VARIATION AT THE INPUTS
+# write_timing_model gives the setup and hold constraints at an input pin
+# from nominal delays inside the block, with set_timing_derate left out
+# (the same values with every derate at 1.0; its delay arcs do change with
+# the derates). The parent derates its own cells and the model's delay
+# arcs, but no constraint, so the block's internal clock and data paths
+# went without their variation there: at ls_in_data[19] the slow view's
+# setup was -14.8 ps where the derated paths need +6.0 ps, and flat timing
+# found that pin's path at the top 15.6 ps worse than the views did
+# (flat-6).
+# Each input pin's constraints are raised by the difference between the
+# derated and the nominal paths from it, for each data edge: for setup
+# (A + S) nominal less (A + S) derated, for hold (A - S) derated less
+# (A - S) nominal, where A is the input's arrival and S the worst slack
+# from it to a register or macro. A pin whose difference is negative keeps
+# the model's value.
+# The delay arcs stay as written. At u_part3's rel_tag[3] the fast view's
+# arc gave the top's hold check 8.5 ps more than flat timing (flat-6),
+# which judges those paths with each level's own netlist.
+proc input_terms { side } {
+  set terms {}
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      # The worst path to a register or macro: one to an output port is a
+      # delay arc of the model, which the parent derates.
+      set path ""
+      foreach candidate [find_timing_paths -${edge}_from $port -path_delay $side -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+        if { ![[get_property $candidate endpoint] is_top_level_port] } {
+          set path $candidate
+          break
+        }
+      }
+      if { $path eq "" } {
+        continue
+      }
+      set slack [get_property $path slack]
+      if { $slack eq "" || abs($slack) > 1e6 } {
+        continue
+      }
+      set arrival [get_property [lindex [get_property $path points] 0] arrival]
+      dict set terms [get_full_name $port] $edge [expr { $side eq "max" ? $arrival + $slack : $arrival - $slack }]
+    }
+  }
+  return $terms
+}
+set derated_setup [input_terms max]
+set derated_hold [input_terms min]
+unset_timing_derate
+set nominal_setup [input_terms max]
+set nominal_hold [input_terms min]
+
+set margins {}
+set raised 0
+set widest 0.0
+dict for {pin edges} $derated_setup {
+  dict for {edge term} $edges {
+    if { ![dict exists $nominal_setup $pin $edge] } {
+      error "views: $pin $edge has a derated setup path and no nominal one"
+    }
+    set margin [expr { [dict get $nominal_setup $pin $edge] - $term }]
+    if { $margin > 0 } {
+      dict set margins $pin setup $edge $margin
+      incr raised
+      set widest [expr { max($widest, $margin) }]
+    }
+  }
+}
+dict for {pin edges} $derated_hold {
+  dict for {edge term} $edges {
+    if { ![dict exists $nominal_hold $pin $edge] } {
+      error "views: $pin $edge has a derated hold path and no nominal one"
+    }
+    set margin [expr { $term - [dict get $nominal_hold $pin $edge] }]
+    if { $margin > 0 } {
+      dict set margins $pin hold $edge $margin
+      incr raised
+      set widest [expr { max($widest, $margin) }]
+    }
+  }
+}
+
+# The model is rewritten with each constraint raised (flow/common/view_margins.tcl).
+source flow/common/view_margins.tcl
+raise_constraints $lib.model $lib.tmp $margins
+file delete $lib.model
+file rename -force $lib.tmp $lib
+utl::info FLW 640 "Views $corner: $raised input constraints raised for on-chip variation, by up to [format %.2f $widest] ps."
