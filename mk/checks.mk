@@ -134,3 +134,19 @@ test-flavour-guard:
 test-view-margins:
 	@mkdir -p build/checks
 	@tclsh tests/view_margins.tcl
+
+# THE ECO'S DETOUR CHECK
+# detoured_nets (flow/spb/eco_common.tcl), with which flow/spb/eco.tcl stops
+# before its detailed route (FLW-0609), on a routed database without
+# detours (DETOUR_GOOD) and on one with them (DETOUR_BAD, at least
+# DETOUR_BAD_COUNT nets over 200 um beyond their pins).
+DETOUR_GOOD ?= build/spb/routed.odb
+DETOUR_BAD ?= build/spb/eco.odb
+DETOUR_BAD_COUNT ?= 63
+.PHONY: test-detour-guard
+test-detour-guard:
+	@mkdir -p build/checks
+	@env DETOUR_DB=$(DETOUR_GOOD) DETOUR_EXPECT=0 openroad -no_init -exit tests/check_detours.tcl > build/checks/detour_good.log 2>&1; \
+	env DETOUR_DB=$(DETOUR_BAD) DETOUR_EXPECT=$(DETOUR_BAD_COUNT) openroad -no_init -exit tests/check_detours.tcl > build/checks/detour_bad.log 2>&1; \
+	grep -hE '^[0-9]+ nets|^DETOUR' build/checks/detour_good.log build/checks/detour_bad.log; \
+	grep -qx 'DETOUR GUARD TEST PASS' build/checks/detour_good.log && grep -qx 'DETOUR GUARD TEST PASS' build/checks/detour_bad.log

@@ -153,26 +153,22 @@ proc unguided_nets { block } {
 }
 set unguided [unguided_nets $block]
 utl::info FLW 606 "[llength $unguided] nets without guides after the incremental global route[expr { [llength $unguided] ? ": [lrange $unguided 0 4]" : "" }]."
-if { ![info exists ::env(ECO_FULL_GRT)] || $::env(ECO_FULL_GRT) } {
-  global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/eco_congestion.rpt
-  set unguided [unguided_nets $block]
-}
-if { [llength $unguided] } {
-  utl::error FLW 607 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
-}
-if { [info exists ::env(ECO_STOP_AFTER_GRT)] } {
-  utl::info FLW 608 "Stopped after the global route (ECO_STOP_AFTER_GRT)."
-  exit 0
-}
-
-# Every other signal and clock net loses its wires too and keeps its guides.
-# The router routes the whole top again in any case (top-eco-3), and with
-# the old wires in place it stopped 4 s into its first pass on a pin that
-# the ECO did not touch, u_shuffle/u_staging/buffer_data[165]_reg/SE
-# without an access point (DRT-1231), once with the changed cells' nets
-# alone (top-eco-2) and once with their neighbours' as well and 472
-# partition pin buffers (top-eco-4). top-drt-4, routed from its guides
-# alone, met no such pin.
+# Every other signal and clock net loses its wires, ahead of the full
+# global route. The router routes the whole top again in any case
+# (top-eco-3), and with the old wires in place it stopped 4 s into its
+# first pass on a pin that the ECO did not touch,
+# u_shuffle/u_staging/buffer_data[165]_reg/SE without an access point
+# (DRT-1231), once with the changed cells' nets alone (top-eco-2) and once
+# with their neighbours' as well and 472 partition pin buffers (top-eco-4).
+# top-drt-4, routed from its guides alone, met no such pin.
+# In top-eco-6 the wires went after the full global route, which then
+# routed 6,252 nets around the wires of all the others and took 34 rounds
+# against overflow: it sent 63 nets from output buffers in the spine to
+# their north pins round the south and west edges of the die, 52 of them
+# ls1_out_data (577 um of guides for 204 um between the pins); setup missed
+# by 792 ps there at sign-off, and 58 output buffers drove up to 145 fF.
+# Without the old wires the full global route sees the resources that the
+# route stage saw.
 set cleared 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -181,6 +177,24 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 605 "$cleared more nets lose their wires and are routed from their guides."
+if { ![info exists ::env(ECO_FULL_GRT)] || $::env(ECO_FULL_GRT) } {
+  global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/eco_congestion.rpt
+  set unguided [unguided_nets $block]
+}
+if { [llength $unguided] } {
+  utl::error FLW 607 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
+# No net's guides may run over 200 um beyond the half perimeter of its pins
+# (flow/spb/eco_common.tcl): top-eco-6's detours ran 270 to 374 um beyond
+# them, and this check stops on those 63 nets on its database.
+set detours [detoured_nets $block 200.0]
+if { [dict size $detours] } {
+  utl::error FLW 609 "[dict size $detours] nets have guides over 200 um beyond their pins: [lrange [dict keys $detours] 0 9]"
+}
+if { [info exists ::env(ECO_STOP_AFTER_GRT)] } {
+  utl::info FLW 608 "Stopped after the global route (ECO_STOP_AFTER_GRT)."
+  exit 0
+}
 
 # DETAILED ROUTE
 # At most 16 passes, so that a marker the router cannot clear ends the stage

@@ -185,3 +185,47 @@ proc check_flavour_only { block before } {
   utl::info FLW 626 "$changed cells changed flavour; none was added, moved or removed."
   return $changed
 }
+
+# The length of a net's guides beyond the half perimeter of its pins, in um.
+proc guide_excess { net } {
+  set dbu [[$net getBlock] getDbUnitsPerMicron]
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr { $length + abs([$box dx] - [$box dy]) }]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] < 2 || [llength [$net getGuides]] == 0 } {
+    return 0.0
+  }
+  set hpwl [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { ($length - $hpwl) / double($dbu) }]
+}
+
+# {name excess} for every signal net whose guides run over limit um beyond
+# its pins.
+proc detoured_nets { block limit } {
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set excess [guide_excess $net]
+    if { $excess > $limit } {
+      dict set found [$net getName] $excess
+    }
+  }
+  return $found
+}
