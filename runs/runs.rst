@@ -559,3 +559,63 @@ estimate.
      - as top-vt-3: the route's 4 markers; M4.AUX.3 2; 1 LVS short
      - 232 cells swapped, 15 clock swaps on 13 cells; every sign-off figure equal to top-vt-3's
      - top-eco-2.rst
+   * - views-ocv
+     - spb_part
+     - drt-6's views written again with each input constraint raised by its derated paths' difference from the nominal ones (852 per view), same LEF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ls_in_data[19] slow setup -14.8 to +6.0 ps
+     - top-eco-3.rst
+   * - top-eco-6
+     - spb
+     - routed ECO with a full global route after the incremental one, detailed route 6 passes (2 h 15 min at 8 threads), metal-free ECO on the new views, finish, sign-off run: SIGNOFF FAIL, 26 passed
+     - -792.1 (output setup, SS, 61 port endpoints; the global route's detours of 63 port nets); func setup -10.9
+     - n/a
+     - -5.8 (FF, 2 scan-in endpoints)
+     - 0 (6,252 nets globally routed in 34 rounds)
+     - routing 1 marker (M3 spacing); drc and lvs pass; slew 18 pins, capacitance 58 output buffers up to 145.2 fF
+     - 27,707 cells; 227 cells swapped for setup and slew, 12 clock swaps on 11 cells; power 105.1 mW (estimate)
+     - top-eco-3.rst
+   * - eco-grt-2
+     - spb
+     - routed ECO to the end of its full global route (ECO_STOP_AFTER_GRT=1), every signal wire taken off first
+     - n/a
+     - n/a
+     - n/a
+     - 0 after 5 rounds; 28,478 nets in 41 s; no net without guides, none over 200 um beyond its pins
+     - n/a
+     - as top-eco-6 before the route
+     - top-eco-3.rst
+   * - top-vt-5
+     - spb
+     - top-vt-3's chain (VT_FROM_spb=routed) on the views with on-chip variation, finish, sign-off run: SIGNOFF OPEN, 25 passed
+     - +18.9 (func, SS; ls1_in_data[42] into u_part1)
+     - 0
+     - +6.0 (FF), every mode and corner passes
+     - n/a
+     - as top-vt-3: the route's 4 markers; M4.AUX.3 2; 1 LVS short; slew 14 pins up to 336 ps
+     - 241 cells swapped, 15 clock swaps on 13 cells; power 104.9 mW (estimate)
+     - top-eco-3.rst
+   * - flat-7
+     - spb with four spb_part
+     - flat timing, four sessions: all fail (slew; func SS also setup)
+     - -0.5 (func, SS; u_part2 op_ready to u_part1's op clock gate)
+     - -0.5
+     - func +12.0 (SS), +1.4 (FF); shift +11.1 (SS)
+     - n/a
+     - slew: SS 615 top pins and 129 in the copies, FF 55 in the copies
+     - drt-6 and top-vt-5 sign-off outputs
+     - top-eco-3.rst
+   * - part-route-4
+     - spb_part
+     - trial outside the flow: 366 port buffers moved beside their pins after global placement, routed (5 passes, 0 markers), finish, views, sign-off run: SIGNOFF FAIL, 24 passed
+     - -4.1 (SS, 2 endpoints inside)
+     - -6.3
+     - +0.4 (FF)
+     - 0
+     - slew 4 pins at SS up to 334.7 ps (output302/A); data ports at most 44.5 ps on the partition alone
+     - 38,770 cells; power 22.98 mW (estimate)
+     - top-eco-3.rst

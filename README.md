@@ -16,56 +16,59 @@ report, a review or a failing test (438767e, the crossbar's gathers, came
 from the top's global-route overflow). The die of each level is given in
 doc/plan.rst, "Sizes at RTL freeze". The partition, with its four banks in
 one row along the north edge, was routed to zero router markers and its
-whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). The
-top, on the partition's signed-off views, was routed in detail to 4 router
-markers (top-drt-4, runs/top-route-4.rst) and finished from a metal-free ECO
-that changes cells' threshold flavour only, for setup, slew and shift-mode
-hold (top-vt-3, runs/top-eco-1.rst). Its sign-off run ends in SIGNOFF OPEN
-with 25 checks passed: setup and hold pass in both modes at SS, TT and FF,
-and the misses left, each under a pending row, are the router's 4 markers
-with their one short (routing, the DRC's 2 M4.AUX.3 markers and LVS) and
-slew over 320 ps on 14 pins. Flat timing's slack passes in 3 of its 4 sessions; func
-SS misses setup by 0.5 ps on one path between two partitions, and its slew
-check, new in flat-5, finds 744 pins over the limit at SS that the views
-hide from the top's sign-off. The routed ECO that adds buffers
-(flow/spb/eco.tcl), with a buffer at each partition pin over 200 ps, was
-routed in full for the first time (top-eco-5, runs/top-eco-2.rst): 0 router
-markers, no judged marker in the DRC's window draw and no slew miss at
-sign-off, and flat slew over the limit on 11 pins where flat-5 found 744; but 53 nets of its shift-mode hold
-buffers got no guides and stayed unrouted, so its sign-off ends in SIGNOFF
-FAIL (routing and LVS opens, their parasitics, and shift-mode hold on
-those AXI4-Lite inputs). The top therefore still finishes from top-vt-3's
-chain; the ECO now gives every net guides before its route and stops if
-any net has none.
+whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). Its
+Liberty views now carry its on-chip variation at its inputs, which
+write_timing_model had left out of every setup and hold constraint (up to
+20.8 ps short at ls_in_data[19], runs/top-eco-3.rst). The top, on those
+views, was routed in detail to 4 router markers (top-drt-4,
+runs/top-route-4.rst) and finished from a metal-free ECO that changes
+cells' threshold flavour only, for setup, slew and shift-mode hold
+(top-vt-5, runs/top-eco-3.rst). Its sign-off run ends in SIGNOFF OPEN with
+25 checks passed: setup (+18.9 ps at SS, into u_part1's ls1 inputs) and
+hold pass in both modes at SS, TT and FF, and the misses left, each under a
+pending row, are the router's 4 markers with their one short (routing, the
+DRC's 2 M4.AUX.3 markers and LVS) and slew over 320 ps on 14 pins. Flat
+timing (flat-7) fails all four sessions on slew (615 top pins and 129 in
+the copies at SS) and func SS on setup by 0.5 ps. The routed ECO that adds
+buffers at the partition pins (flow/spb/eco.tcl) removes most of that: its
+first full route (top-eco-5) left 11 flat slew pins but 53 nets unrouted;
+its second (top-eco-6) routed them all, passed DRC and LVS, and failed on
+63 port nets that its global route had sent round the die. The ECO now
+takes every wire off before that global route and stops on any such
+detour; tested to the end of the global route, it routed every net with
+none (eco-grt-2). Its detailed route, about 2.5 hours, has not been run
+since.
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. drt-6 is the
 partition's sign-off run (runs/part-route-3.rst), top-drt-4 the top's
-route (runs/top-route-4.rst, on drt-6's views) and top-vt-3 its metal-free
-ECO and latest sign-off run (runs/top-eco-1.rst). Slack and power that
+route (runs/top-route-4.rst, on drt-6's views) and top-vt-5 its metal-free
+ECO and latest sign-off run, on drt-6's views with their on-chip variation
+(runs/top-eco-3.rst; top-vt-3 the same chain on the views before,
+runs/top-eco-1.rst). Slack and power that
 involve an SRAM rest on the typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top +23.7 ps (sign-off, op_valid to the ingress clock gate) | drt-6, top-vt-3 | met |
-| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func +12.0 ps SS, +6.0 ps FF, shift +12.7 ps SS, +6.0 ps FF | drt-6, top-vt-3 | met |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-vt-3 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top +18.9 ps (sign-off, ls1_in_data[42] into u_part1) | drt-6, top-vt-5 | met |
+| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func +12.0 ps SS, +6.0 ps FF, shift +12.7 ps SS, +6.0 ps FF | drt-6, top-vt-5 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-vt-5 | met |
 | port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 44.2 ps of 55.5 at SS | drt-6 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.19%, top 1.15% (`make check-targets-*`) | drt-6, top-vt-3 | met |
+| SLVT share per level | at most 28% | partition 1.19%, top 1.15% (`make check-targets-*`) | drt-6, top-vt-5 | met |
 | partition utilization at RTL freeze | 54% | 54.01% placed scan netlist | drt-6 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-vt-3 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-vt-3 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-vt-3 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-vt-5 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-vt-5 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-vt-5 | met |
 | layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-6 | met at the partition |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-vt-3 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-vt-3 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes; top 14 pins up to 336 ps (12 on a net that a partition pin drives alone) | drt-6, top-vt-3 | met at the partition, open at the top |
-| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers, one an M4 short to VDD, which is also DRC's 2 M4.AUX.3 markers and LVS's one short; every other item passes | drt-6, top-vt-3 | met at the partition, open at the top |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-vt-5 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-vt-5 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes; top 14 pins up to 336 ps (12 on a net that a partition pin drives alone) | drt-6, top-vt-5 | met at the partition, open at the top |
+| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers, one an M4 short to VDD, which is also DRC's 2 M4.AUX.3 markers and LVS's one short; every other item passes | drt-6, top-vt-5 | met at the partition, open at the top |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-vt-3 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | hold and port register clocks (51.7 ps of 55.6) pass in every session; func SS setup -0.5 ps (u_part2 to u_part1's op clock gate); slew at SS over 320 ps on 615 top pins and 129 in the copies, worst 596 ps at u_part1's input buffer, and at FF on 55 pins in the south copies | flat-5 (drt-6 with top-vt-3) | open |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | hold and port register clocks pass in every session; func SS setup -0.5 ps (u_part2 to u_part1's op clock gate); slew at SS over 320 ps on 615 top pins and 129 in the copies, worst 596 ps at u_part1's input buffer, and at FF on 55 pins in the south copies | flat-7 (drt-6 with top-vt-5) | open |
 | coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
@@ -80,7 +83,8 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's and top-vt-3's final databases).
+(top-drt-1, and again on top-drt-4's, top-vt-3's and top-vt-5's final
+databases).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
@@ -95,8 +99,9 @@ the mended stream; the scan shift through all 20 chains and the target
 and IR checks again, on top-vt-3's final database.
 
 Open, each in signoff/pending: the top's 4 router markers and the short
-that DRC and LVS see there, slew on 14 pins, and flat timing (top-vt-3,
-flat-5): setup -0.5 ps in func SS and slew in every session. Flat, the slew
+that DRC and LVS see there, slew on 14 pins, and flat timing (top-vt-5,
+flat-7, as top-vt-3 and flat-5 before): setup -0.5 ps in func SS and slew
+in every session. Flat, the slew
 is over 320 ps on 615 top pins and 129 pins inside the copies at SS, where
 the top's sign-off on the partition's view sees 14. All of it needs buffers: the
 12 staging registers on shf_out_data[245] hang on a partition output pin
@@ -124,6 +129,39 @@ adjustment, and stops if any net of two pins or more has no guides
 route needed 34 rounds against overflow, where the global route stage
 needed 6, and ended in about 20 minutes with every net guided; the
 detailed route after it takes about 3.5 hours at 8 threads.
+
+Closed in top-vt-5: the partition's views with its on-chip variation at
+its inputs (flow/common/views.tcl, flow/common/view_margins.tcl, with
+`make test-view-margins` in CI). write_timing_model took every setup and
+hold constraint from nominal delays, with the 5% derate left out, and the
+top's sign-off read ls1_in_data[19]'s path 15.6 ps better than flat
+timing (flat-6). Each of the 852 input constraints per view is now raised
+by its derated paths' difference from the nominal ones; on top-eco-5's
+database the probe then read the five worst ls1 inputs 1.5 to 6.9 ps
+worse than flat, where they had been 13.9 to 18.9 ps better. The top's
+metal-free ECO on those views made 241 swaps and 13 clock swaps, and its
+sign-off (top-vt-5) passes setup at +18.9 ps on those paths; the scan,
+targets and IR checks pass on its final database. The model's
+clock-to-output arcs and output transitions stay as written; flat timing
+judges those paths (runs/top-eco-3.rst).
+
+The routed ECO's second complete route (top-eco-6, runs/top-eco-3.rst)
+routed every net (DRC and LVS pass) but its full global route had routed
+6,252 nets around the old wires of all the others, and sent 63 port nets
+round the die: setup -792 ps on 61 port endpoints, 58 output buffers over
+their capacitance limit, 1 router marker, SIGNOFF FAIL with 26 passed.
+flow/spb/eco.tcl now takes every signal wire off first and stops before
+the detailed route on any net whose guides run 200 um beyond its pins
+(FLW-0609, `make test-detour-guard`); tested to the end of its global
+route (eco-grt-2) it routed all 28,478 nets in 41 s, with none unguided
+and none over. The detailed route after that change has not been run.
+
+A trial in the partition, not in its flow (part-route-4): moving its 366
+port buffers beside their pins after global placement takes its data
+ports' slew from up to 381.9 ps to 44.5 ps, the cause of flat-6's 11 top
+slew pins, and its sign-off then fails on setup by 4.1 ps inside and on 4
+slew pins up to 334.7 ps at a port buffer's input; the partition of record
+stays drt-6.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
@@ -156,7 +194,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage`
+It runs the model's self-test, the four-state reset check, the views'
+constraint rewrite test, `signoff run --only lock,design,bench,coverage`
 and `--only mutants` at both levels, the partition's flow through global placement, `signoff
 run --early` at both levels and the floorplan check. Other targets:
 
@@ -174,7 +213,9 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default, or `eco`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
-| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, and a detailed route of every net from its guides (flow/spb/eco.tcl); about four hours at 8 threads |
+| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads |
+| `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database is top-eco-6's eco.odb, which a later ECO run replaces |
+| `make test-view-margins` | the views' constraint rewrite (flow/common/view_margins.tcl) on small models: it must raise exactly the named constraints and stop on a multi-line table, a missing pin, two timing groups of one check and a file without a library group (in CI) |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
 The three target checks take other inputs from `TARGETS_ODB`,
@@ -225,7 +266,10 @@ alone, on setup. flat-5, on the same outputs with the slew check added,
 fails all four sessions on slew and func SS on setup, as signoff/pending
 states (runs/top-eco-1.rst). flat-6, on drt-6 with the routed ECO top-eco-5,
 fails all four sessions on the annotation of that run's 53 unrouted nets,
-and finds no slew miss inside the copies (runs/top-eco-2.rst). It was first run on stand-ins: the partition's clock-tree database
+and finds no slew miss inside the copies (runs/top-eco-2.rst). flat-7, on
+drt-6 with top-vt-5, fails as flat-5 did: slew in all four sessions and
+func SS setup by 0.5 ps on the op path, with hold +12.0 ps at SS and +1.4
+ps at FF (runs/top-eco-3.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
