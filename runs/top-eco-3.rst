@@ -145,9 +145,10 @@ Sign-off (signoff 1.6d): SIGNOFF OPEN, 25 passed. Setup +18.9 ps at SS
 func +12.0 ps at SS and +6.0 ps at FF, shift +12.7 ps and +6.0 ps; open
 under their rows as in top-vt-3: routing (4 markers with the M4 short),
 drc (2 M4.AUX.3), lvs (the short) and electrical (14 pins up to 336 ps).
-Power 104.9 mW (estimate). `make check-targets-spb` and
-`make check-ir-levels` pass on its final database (SLVT 1.15%, 310 of
-27,066 cells; IR 0.294% + 1.029% = 1.323%).
+Power 104.9 mW (estimate). `make check-scan-spb` (20 chains, 0 bits
+wrong), `make check-targets-spb` and `make check-ir-levels` pass on its
+final database (SLVT 1.15%, 310 of 27,066 cells; IR 0.294% + 1.029% =
+1.323%).
 
 flat-7 (drt-6 with top-vt-5): all four sessions fail, as in flat-5. func
 SS: setup -0.5 ps, u_part2/u_op_queue/ready_reg to u_part1's op clock
