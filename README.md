@@ -185,7 +185,8 @@ more, and the split is kept.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses yosys (with read_slang),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and jq,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, Tcl
+(tclsh) and jq,
 with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Use
