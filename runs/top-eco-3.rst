@@ -195,4 +195,11 @@ wire now ends; hold +0.4 ps at FF, power 22.98 mW (estimate). On the
 partition alone its data ports read at most 44.5 ps (scan_out 107.4 ps).
 The long nets now lie inside the partition, where sign-off and the flow's
 repair judge them; the repair after the move needs to reach them at the
-routed extraction. The partition of record stays drt-6.
+routed extraction. The partition's routed ECO (flow/common/eco.tcl,
+FINISH_FROM=eco) was tried on part-route-4 for that: its repair, on
+extract_parasitics with both corners loaded (the reading that the top's
+ECO sessions replaced by one SPEF read per corner, flow/spb/eco_common.tcl),
+found 570 hold misses; 1,536 nets were routed again, the first detailed
+route pass ended at 1,402,774 markers and the router stopped on a
+connectivity break on shf_in_data[5], as the top's first ECO tries did
+(top-eco-1). The partition of record stays drt-6.

@@ -160,8 +160,10 @@ A trial in the partition, not in its flow (part-route-4): moving its 366
 port buffers beside their pins after global placement takes its data
 ports' slew from up to 381.9 ps to 44.5 ps, the cause of flat-6's 11 top
 slew pins, and its sign-off then fails on setup by 4.1 ps inside and on 4
-slew pins up to 334.7 ps at a port buffer's input; the partition of record
-stays drt-6.
+slew pins up to 334.7 ps at a port buffer's input. The partition's own
+routed ECO, tried on it, stopped in its first route pass on a broken net
+(1,402,774 markers), as the top's first ECO tries did. The partition of
+record stays drt-6.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
