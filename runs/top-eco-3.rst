@@ -133,7 +133,9 @@ top-vt-5 and flat-7: the top of record on the new views
 -------------------------------------------------------
 
 top-vt-3's chain again (VT_FROM_spb=routed: top-drt-4's routed database,
-vt_eco, vt_eco_shift, finish), on the views above. vt_eco met setup in 5
+vt_eco, vt_eco_shift, finish), on the views above, in a clone of this
+state with the build's databases copied in; top-drt-4 itself, and its
+hold stage, ran on the views before the change (`make -o` kept them). vt_eco met setup in 5
 rounds, from -31.2 ps (u_shuffle/g_lane[2].u_select/select[31]_reg/D)
 through the ls1 inputs into u_part1 (-0.4 ps at ls_in_data[58], 0.2 ps at
 [19], 4.3 ps at [41]), 35 cells swapped, and then slew in 2 rounds (206

@@ -20,11 +20,12 @@ whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). Its
 Liberty views now carry its on-chip variation at its inputs, which
 write_timing_model had left out of every setup and hold constraint (up to
 20.8 ps short at ls_in_data[19], runs/top-eco-3.rst). The top was
-routed in detail to 4 router markers (top-drt-4, runs/top-route-4.rst;
-its stages up to the route read only the views' LEF, which that change
-left byte for byte as it was) and finished, on the new views, from a
-metal-free ECO that changes cells' threshold flavour only, for setup, slew
-and shift-mode hold (top-vt-5, runs/top-eco-3.rst). Its sign-off run ends in SIGNOFF OPEN with
+routed in detail to 4 router markers (top-drt-4, runs/top-route-4.rst),
+on the views before that change (the LEF is the same byte for byte; its
+hold stage read the old Liberty, so `make` now rebuilds the top from that
+stage), and finished, on the new views, from a metal-free ECO that changes
+cells' threshold flavour only, for setup, slew and shift-mode hold
+(top-vt-5, runs/top-eco-3.rst). Its sign-off run ends in SIGNOFF OPEN with
 25 checks passed: setup (+18.9 ps at SS, into u_part1's ls1 inputs) and
 hold pass in both modes at SS, TT and FF, and the misses left, each under a
 pending row, are the router's 4 markers with their one short (routing, the
