@@ -141,7 +141,7 @@ test-view-margins:
 # detours (DETOUR_GOOD) and on one with them (DETOUR_BAD, at least
 # DETOUR_BAD_COUNT nets over 200 um beyond their pins).
 DETOUR_GOOD ?= build/spb/routed.odb
-DETOUR_BAD ?= build/spb/eco.odb
+DETOUR_BAD ?= build/spb/top-eco-6-eco.odb
 DETOUR_BAD_COUNT ?= 63
 .PHONY: test-detour-guard
 test-detour-guard:

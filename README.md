@@ -219,7 +219,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default, or `eco`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads |
-| `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database is top-eco-6's eco.odb, which a later ECO run replaces |
+| `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
 | `make test-view-margins` | the views' constraint rewrite (flow/common/view_margins.tcl) on small models: it must raise exactly the named constraints and stop on a multi-line table, a missing pin, two timing groups of one check and a file without a library group (in CI) |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
