@@ -18,15 +18,22 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/spb/eco_common.tcl
 
+# The SPEF is read before the SDC, which picks the ports' reference
+# register by the mean clock arrival (/opt/signoff/sdc.tcl), and again after
+# it, as sign-off's timing sessions do. With the SDC read first, the
+# register was chosen on arrivals without wires: u_status/counters[128]_reg
+# where sign-off's order chose u_shuffle/u_crossbar/out_data[25]_reg, and
+# ls1_out_data[43] read 11.3 ps apart on top-vt-5's database.
 read_db $out_dir/$::env(VT_FROM).odb
+read_corners $out_dir/$::env(VT_FROM).spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
 top_flow_timing
+read_corners $out_dir/$::env(VT_FROM).spef
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-read_corners $out_dir/$::env(VT_FROM).spef
 report_stage vt_eco_initial
 set before [record_cells $block]
 

@@ -22,13 +22,17 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/spb/eco_common.tcl
 
+# The SPEF is read before the SDC and again after it, so that the ports'
+# reference register is chosen on the routed arrivals, as in sign-off
+# (flow/spb/vt_eco.tcl).
 read_db $out_dir/vt_eco.odb
+read_corners $out_dir/$::env(VT_FROM).spef
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
+read_corners $out_dir/$::env(VT_FROM).spef
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-read_corners $out_dir/$::env(VT_FROM).spef
 report_stage vt_eco_shift_initial
 set before [record_cells $block]
 # Swapped cells mark their nets for the global router, whose callback needs
