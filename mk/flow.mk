@@ -27,15 +27,17 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 # Detailed routing is the one long run, so it takes twice the threads.
 ROUTE_THREADS ?= 8
 
-# The stage that each block finishes from: the partition's routed database
-# met every sign-off target without an ECO (drt-6). The top finishes from its
-# metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
+# The stage that each block finishes from. The partition finishes from its
+# metal-free ECO (flow/common/vt_eco.tcl) on its routed database: with its
+# port buffers beside their pins, the route alone missed setup by 4.1 ps
+# (part-route-4), and the ECO's 48 swaps signed off (part-route-5). The top
+# finishes from its metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
 # swaps threshold flavours on the database that VT_FROM_spb names: the route
 # stage's (routed, top-vt-3), or with VT_FROM_spb=eco the full ECO with
 # partition pin buffers and a route of its own (flow/spb/eco.tcl), whose
 # first complete route left 53 nets unrouted (top-eco-5).
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
-FINISH_FROM_spb_part := routed
+FINISH_FROM_spb_part := vt_eco
 FINISH_FROM_spb := vt_eco_shift
 VT_FROM_spb ?= routed
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
@@ -196,18 +198,36 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 SHIFT_SDC_spb := constraints/spb_shift.sdc
 
-# TOP EXTRACTION
+# EXTRACTION
 # A routed database's SPEF, from a session that writes no database, for the
-# ECO stages (flow/spb/extract.tcl): routed.spef and eco.spef.
-define top_extract
-build/spb/extract_$(1).inputs: build/spb/$(1).odb FORCE
-	$$(call inputs,build/spb/$(1).odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/spb/setup.tcl)
+# ECO stages (flow/spb/extract.tcl, which the partition's metal-free ECO
+# shares): the top's routed.spef and eco.spef, and the partition's
+# routed.spef.
+define block_extract
+build/$(1)/extract_$(2).inputs: build/$(1)/$(2).odb FORCE
+	$$(call inputs,build/$(1)/$(2).odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
 
-build/spb/$(1).spef: build/spb/extract_$(1).inputs
-	$$(call run,extract_$(1),env EXTRACT_FROM=$(1) openroad -no_init -exit flow/spb/extract.tcl)
+build/$(1)/$(2).spef: build/$(1)/extract_$(2).inputs
+	$$(call run,extract_$(2),env EXTRACT_FROM=$(2) openroad -no_init -exit flow/spb/extract.tcl)
 	@mv $$@.tmp $$@
 endef
-$(foreach stage,routed eco,$(eval $(call top_extract,$(stage))))
+$(eval $(call block_extract,spb,routed))
+$(eval $(call block_extract,spb,eco))
+$(eval $(call block_extract,spb_part,routed))
+
+# PARTITION METAL-FREE ECO
+# Threshold flavour swaps on the partition's routed database, with no cell
+# added or moved (flow/common/vt_eco.tcl).
+build/spb_part/vt_eco.inputs: build/spb_part/routed.odb build/spb_part/routed.spef FORCE
+	$(call inputs,build/spb_part/routed.odb build/spb_part/routed.spef $(call cts_scripts,spb_part) flow/common/vt_eco.tcl \
+	  flow/spb/eco_common.tcl flow/spb_part/setup.tcl $(call constraint_files,spb_part))
+
+build/spb_part/vt_eco.odb: build/spb_part/vt_eco.inputs
+	$(call run,vt_eco,openroad -no_init -exit flow/common/vt_eco.tcl)
+	@mv $@.tmp $@
+
+.PHONY: vt-eco-spb_part
+vt-eco-spb_part: build/spb_part/vt_eco.odb
 
 # TOP METAL-FREE ECO
 # Threshold flavour swaps on the database that VT_FROM_spb names, with no

@@ -18,6 +18,44 @@ remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
+# PORT BUFFERS AT THEIR PINS
+# Global placement put the port buffers beside the logic, so that a buffer
+# drove the whole wire to an output pin (ls_out_data[8], 381.9 ps at the
+# port at SS with the routed extraction) and an input pin carried its whole
+# internal net (up to 31 fF). Each buffer that buffer_ports added moves to
+# the core's edge beside its pin, and the legalizer finds it a row there;
+# repair_design then buffers the nets behind them.
+proc move_port_buffers { block } {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+        set buffer $inst
+      }
+    }
+    if { $buffer eq "" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set master [$buffer getMaster]
+    set x [expr { max([$core xMin], min($x, [$core xMax] - [$master getWidth])) }]
+    set y [expr { max([$core yMin], min($y, [$core yMax] - [$master getHeight])) }]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 650 "$moved port buffers moved beside their pins."
+}
+move_port_buffers [ord::get_db_block]
+
 # TIE CELLS
 # Synthesis gives each module a single tie cell of each kind, and a lane's
 # tie-low net reached 154 inputs. A tie cell has no timing arc, so the slew at

@@ -1,4 +1,4 @@
-# A routed top's extraction, in a session that writes no database:
+# A routed database's extraction, in a session that writes no database:
 # extract_parasitics drops the router's patches from the database it reads,
 # and the ECO stages that time on this SPEF save their databases with the
 # patches in place. A first threshold-swap ECO that extracted in its own
@@ -9,7 +9,7 @@ source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set corners {slow}
 source flow/common/load.tcl
-# EXTRACT_FROM names the database: routed or eco.
+# EXTRACT_FROM names the database: routed, or the top's eco.
 set from $::env(EXTRACT_FROM)
 read_db $::env(OUT_DIR)/$from.odb
 define_process_corner -ext_model_index 0 X

@@ -52,8 +52,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 8
 # The routed slews of drt-4 came out up to 20% above the global route's on
-# the same pins, so repair aims that far under the limit.
-set slew_margin 20
+# the same pins. With the port buffers beside their pins, the long nets from
+# the logic to the output buffers came out up to 36% above (output302/A,
+# 247 ps at global route and 335 ps routed, part-route-4), and the pins over
+# 270 ps routed read 1.07 to 1.36 times their global route slew; repair aims
+# 30% under the limit.
+set slew_margin 30
 
 # ROUTING
 set signal_layers {M2 M6}
