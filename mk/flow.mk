@@ -31,15 +31,16 @@ ROUTE_THREADS ?= 8
 # metal-free ECO (flow/common/vt_eco.tcl) on its routed database: with its
 # port buffers beside their pins, the route alone missed setup by 4.1 ps
 # (part-route-4), and the ECO's 48 swaps signed off (part-route-5). The top
-# finishes from its metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
-# swaps threshold flavours on the database that VT_FROM_spb names: the route
-# stage's (routed, top-vt-3), or with VT_FROM_spb=eco the full ECO with
-# partition pin buffers and a route of its own (flow/spb/eco.tcl), whose
-# first complete route left 53 nets unrouted (top-eco-5).
+# finishes from its metal-free ECO (flow/spb/vt_eco.tcl,
+# flow/spb/vt_eco_shift.tcl), which swaps threshold flavours on the database
+# that VT_FROM_spb names: by default the full ECO with partition pin buffers
+# and a route of its own (eco, flow/spb/eco.tcl), whose third complete route
+# (top-eco-7) left no router marker, or with VT_FROM_spb=routed the route
+# stage's (top-vt-6).
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := vt_eco
 FINISH_FROM_spb := vt_eco_shift
-VT_FROM_spb ?= routed
+VT_FROM_spb ?= eco
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb

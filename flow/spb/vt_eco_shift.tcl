@@ -120,9 +120,14 @@ proc registers_below { cell } {
 set top_registers [llength [all_registers -clock_pins]]
 set register_limit [expr { $top_registers / 10 }]
 
-# No margin: the flow's reference is the register nearest the mean at both
-# corners, and it read the worst path 12.8 ps worse at SS and 8.4 ps worse at
-# FF than sign-off did (flow/spb/eco_shift.tcl).
+# A margin of 3 ps. Before the SPEF was read ahead of the SDC, the flow's
+# reference register was chosen on arrivals without wires, and the flow read
+# the worst path 12.8 ps worse at SS and 8.4 ps worse at FF than sign-off did
+# (flow/spb/eco_shift.tcl), so the stage aimed at 0. With the sign-off order,
+# on top-eco-7's route, the flow read +1.8 ps at FF where sign-off read
+# -0.3 ps (axi_araddr[9] to u_axi/ar_word[7]_reg/D): both corners are loaded
+# here and sign-off times one a session.
+set hold_target 3.0
 set swaps 0
 set faster {R L L SL}
 for { set round 0 } { $round < 40 } { incr round } {
@@ -131,7 +136,7 @@ for { set round 0 } { $round < 40 } { incr round } {
     break
   }
   set slack [get_property $path slack]
-  if { $slack >= 0 } {
+  if { $slack >= $hold_target } {
     break
   }
   set endpoint [get_property $path endpoint]
