@@ -110,7 +110,8 @@ grt-4 was run again by hand with ``-droute_end_iter 2`` (a copy of
 flow/common/route.tcl writing build/spb_part/routed_dirty.odb), which ran
 iterations 0 to 2 in 60 minutes and stopped with 7,231 router markers. The
 finish and view stages then ran on it with ``FINISH_FROM=routed_dirty``,
-without the ECO. The layout picture is runs/spb_part_layout.png.
+without the ECO. Its layout picture was runs/spb_part_layout.png, which
+now shows part-route-5 (runs/part-route-5.rst).
 
 =====================  ============  =========  =========
 stage                  setup SS      hold SS    hold FF

@@ -138,7 +138,8 @@ global route after routing 1,605 nets again::
 A second run, allowed to end the incremental route with congestion, was
 stopped in its detailed route once the routed database had passed sign-off
 without it. The database was finished (fill, GDS) and its views written
-from the routed database. The layout picture is runs/spb_part_layout.png.
+from the routed database. Its layout picture was runs/spb_part_layout.png,
+which now shows part-route-5 (runs/part-route-5.rst).
 
 ``signoff run signoff/spb_part.toml --record`` then ended in SIGNOFF PASS,
 27 checks passed:

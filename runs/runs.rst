@@ -619,3 +619,83 @@ estimate.
      - slew 4 pins at SS up to 334.7 ps (output302/A); data ports at most 44.5 ps on the partition alone
      - 38,770 cells; power 22.98 mW (estimate)
      - top-eco-3.rst
+   * - part-route-5
+     - spb_part
+     - the flow from synthesis with port buffers beside their pins, a 30% slew margin and the metal-free ECO (48 swaps), finish, views, sign-off run: SIGNOFF PASS, 27 passed
+     - +3.6 (sign-off, SS; op_valid into u_op_queue's clock gate)
+     - 0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS clean; worst slew 248.7 ps
+     - 38,901 cells, 5,893 um2, 54.08% placed, SLVT 1.36%; power 23.0 mW (estimate)
+     - part-route-5.rst
+   * - top-vt-6
+     - spb
+     - default chain (VT_FROM_spb=routed) with the sign-off read order, on drt-6's views, finish, sign-off run: SIGNOFF OPEN, 25 passed
+     - +9.2 (func, SS)
+     - 0
+     - +1.5 (shift, FF)
+     - n/a
+     - as top-vt-5: the route's 4 markers, M4.AUX.3 2, 1 LVS short, slew 14 pins up to 336 ps
+     - 232 swaps, 13 clock swaps
+     - part-route-5.rst
+   * - flat-8
+     - spb with four spb_part
+     - flat timing on part-route-5 and top-vt-6: all four fail
+     - -14.6 (func, SS; ls1 inputs into u_part1)
+     - -21.1
+     - func +9.7 (SS), +0.6 (FF)
+     - n/a
+     - slew: SS 1 top pin and 30 copy pins (op_data hold buffers in u_part1 and u_part2), FF 1 copy pin
+     - part-route-5 and top-vt-6 sign-off outputs
+     - part-route-5.rst
+   * - top-eco-7
+     - spb
+     - routed ECO (pin buffers, every wire off, full global and detailed route, 14 passes) and metal-free ECO on drt-6's views, sign-off run: SIGNOFF FAIL, 25 passed
+     - +8.5 (func, SS)
+     - 0
+     - -0.3 (shift, FF; axi_araddr[9])
+     - 0
+     - 0 router markers, DRC and LVS clean; slew 1 pin 320.7 ps (input135/A)
+     - 27,707 cells; power 105.0 mW (estimate)
+     - part-route-5.rst
+   * - top-vt-7
+     - spb
+     - top-eco-7's ECO database with the metal-free ECO on part-route-5's views, sign-off run: SIGNOFF FAIL, 21 passed
+     - as top-eco-7
+     - n/a
+     - -0.3 (shift, FF)
+     - n/a
+     - macros: 12 differences from the abstract that the layout was made with; levels and record also fail, since that checkout held no sign-off run of part-route-5 (its power then read 13.3 mW without the partitions')
+     - second checkout
+     - part-route-5.rst
+   * - flat-10
+     - spb with four spb_part
+     - flat timing on part-route-5 and top-eco-7 (probe across partitions): 2 of 4 fail
+     - -11.3 (func, SS; six ls1 inputs into u_part1)
+     - -40.4
+     - func +15.4 (SS), +0.6 (FF); shift +0.9 (SS), +0.6 (FF)
+     - n/a
+     - slew: no copy pin over at SS or FF; 1 top pin (input135/A, 320.7 ps) at SS
+     - part-route-5 and top-eco-7 sign-off outputs
+     - part-route-5.rst
+   * - top-eco-8
+     - spb
+     - top-eco-7's ECO database with the metal-free ECO, shift-mode clock swaps aimed at 3 ps, finish, sign-off run on drt-6's views: SIGNOFF OPEN, 28 passed (recorded)
+     - +6.3 (func, SS; ls1_in_data[42] into u_part1)
+     - 0
+     - +0.7 (shift, FF); func +1.1 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean; slew 1 pin 320.7 ps (input135/A)
+     - 27,707 cells, 4,333 um2, SLVT 1.08%; power 105.0 mW (estimate)
+     - part-route-5.rst
+   * - flat-9
+     - spb with four spb_part
+     - flat timing on drt-6 and top-eco-8: func SS and shift SS fail, FF passes
+     - +2.8 (func, SS)
+     - 0
+     - func +17.6 (SS), +1.3 (FF); shift +2.3 (SS), +1.3 (FF)
+     - n/a
+     - slew: 8 top pins at SS (7 partition output buffers up to 353.3 ps, input135/A); func SS port register clock 57.0 of 55.6 ps
+     - drt-6 and top-eco-8 sign-off outputs
+     - part-route-5.rst

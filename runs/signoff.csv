@@ -1,30 +1,30 @@
 name,figure,value
 spb,bench_shuffle_latency_cycles,13
 spb,bench_warp_instr_per_kcycle,250
-spb,cell_area_um2,4252.97
+spb,cell_area_um2,4332.72
 spb,core_area_um2,86471.5
 spb,die_area_um2,87759.9
 spb,excepted_endpoints,12
 spb,exceptions,4
-spb,hold_slack_ns,0.006007
+spb,hold_slack_ns,0.000724
 spb,max_delays_ns,1.111
 spb,period_ns,1.111
-spb,power_mw,104.894
-spb,setup_slack_ns,0.023679
+spb,power_mw,105.03
+spb,setup_slack_ns,0.00626
 spb,synth_cells,23764
 spb,timed_endpoints,22986
-spb,wire_length_um,398590
+spb,wire_length_um,401641
 spb_part,bench_shuffle_latency_cycles,13
 spb_part,bench_warp_instr_per_kcycle,250
-spb_part,cell_area_um2,5868.74
+spb_part,cell_area_um2,5893.19
 spb_part,core_area_um2,15198
 spb_part,die_area_um2,15739.5
 spb_part,excepted_endpoints,0
 spb_part,exceptions,2
-spb_part,hold_slack_ns,0.000936
+spb_part,hold_slack_ns,0.000619
 spb_part,period_ns,1.111
-spb_part,power_mw,22.9181
-spb_part,setup_slack_ns,0.004221
+spb_part,power_mw,23.0005
+spb_part,setup_slack_ns,0.003579
 spb_part,synth_cells,35275
 spb_part,timed_endpoints,26640
-spb_part,wire_length_um,278782
+spb_part,wire_length_um,280832

@@ -8,71 +8,82 @@ partition (`spb_part`) four times. Each partition has two IEEE 754 binary32
 FMA lanes, a quarter of every register in four 256x64 banks, two operand
 collectors and a load-store port to its L1 neighbor.
 
-![partition layout, drt-6](runs/spb_part_layout.png)
+![partition layout, part-route-5](runs/spb_part_layout.png)
+
+![top layout, top-eco-8, on drt-6's partition](runs/spb_layout.png)
 
 **Status: the partition is signed off; the top is not.** RTL freeze is
 declared from commit a603faf on: later RTL changes need a reason from a
 report, a review or a failing test (438767e, the crossbar's gathers, came
 from the top's global-route overflow). The die of each level is given in
-doc/plan.rst, "Sizes at RTL freeze". The partition, with its four banks in
-one row along the north edge, was routed to zero router markers and its
-whole sign-off run ends in SIGNOFF PASS (drt-6, runs/part-route-3.rst). Its
-Liberty views now carry its on-chip variation at its inputs, which
-write_timing_model had left out of every setup and hold constraint (up to
-20.8 ps short at ls_in_data[19], runs/top-eco-3.rst). The top was
-routed in detail to 4 router markers (top-drt-4, runs/top-route-4.rst),
-on the views before that change (the LEF is the same byte for byte; its
-hold stage read the old Liberty, so `make` now rebuilds the top from that
-stage), and finished, on the new views, from a metal-free ECO that changes
-cells' threshold flavour only, for setup, slew and shift-mode hold
-(top-vt-5, runs/top-eco-3.rst). Its sign-off run ends in SIGNOFF OPEN with
-25 checks passed: setup (+18.9 ps at SS, into u_part1's ls1 inputs) and
-hold pass in both modes at SS, TT and FF, and the misses left, each under a
-pending row, are the router's 4 markers with their one short (routing, the
-DRC's 2 M4.AUX.3 markers and LVS) and slew over 320 ps on 14 pins. Flat
-timing (flat-7) fails all four sessions on slew (615 top pins and 129 in
-the copies at SS) and func SS on setup by 0.5 ps. The routed ECO that adds
-buffers at the partition pins (flow/spb/eco.tcl) removes most of that: its
-first full route (top-eco-5) left 11 flat slew pins but 53 nets unrouted;
-its second (top-eco-6) routed them all, passed DRC and LVS, and failed on
-63 port nets that its global route had sent round the die. The ECO now
-takes every wire off before that global route and stops on any such
-detour; tested to the end of the global route, it routed every net with
-none (eco-grt-2). Its detailed route, about 2.5 hours, has not been run
-since.
+doc/plan.rst, "Sizes at RTL freeze".
+
+The partition's flow now moves its port buffers beside their pins, repairs
+slew 30% under the limit and finishes from a metal-free ECO that swaps
+threshold flavours for setup and slew (flow/common/vt_eco.tcl). Built that
+way from synthesis, it signs off (SIGNOFF PASS, part-route-5,
+runs/part-route-5.rst): setup +3.6 ps, hold +0.6 ps, worst slew 248.7 ps,
+0 router markers, DRC and LVS clean. Its views carry its on-chip variation
+at its inputs (runs/top-eco-3.rst).
+
+The top of record, top-eco-8, was built on the partition before that
+change (drt-6, runs/part-route-3.rst, the flow of commit 5c9a41c): the
+route of top-drt-4, the routed ECO with a buffer at each partition pin and a
+detailed route of every net (top-eco-7, 0 router markers), and the
+metal-free ECO (runs/part-route-5.rst). Its sign-off run ends in SIGNOFF
+OPEN: setup, hold, routing, DRC and LVS pass, and the one miss left, under
+its pending row, is slew 320.7 ps against 320 ps at one top input buffer
+that placement left 138 um from its pin. `make` at this commit builds the
+partition as part-route-5 and would build the top again on it; that top
+has not been run. Sign-off's macros check holds a top to the abstract that
+it was made with, and part-route-5's abstract differs from drt-6's in its
+occupied-layer obstructions (top-vt-7 failed that check), so the top's
+whole flow has to run again on the new partition.
+
+Flat timing on the top of record (flat-9, drt-6 with top-eco-8) passes
+setup (+2.8 ps) and hold (+17.6 ps at SS, +1.3 ps at FF) and both FF
+sessions; func SS and shift SS fail on slew at 8 top pins, seven of them
+the ECO's buffers on drt-6's partition outputs (up to 353.3 ps, since
+drt-6's port buffers sit beside the logic and drive the wire to the pin),
+and func SS on one port register clock 57.0 ps from the mean against 55.6
+ps. On part-route-5 with top-eco-7 (flat-10, a probe: that top was built
+for drt-6) every slew check inside the copies passes at SS and FF, and
+func SS fails on setup by up to 11.3 ps on six ls1 inputs into u_part1,
+which top-eco-7 was not repaired for, and on input135/A.
 
 ## Targets and results
 
-The run of each figure is named, with its record in runs/. drt-6 is the
-partition's sign-off run (runs/part-route-3.rst), top-drt-4 the top's
-route (runs/top-route-4.rst, on drt-6's views) and top-vt-5 its metal-free
-ECO and latest sign-off run, on drt-6's views with their on-chip variation
-(runs/top-eco-3.rst; top-vt-3 the same chain on the views before,
-runs/top-eco-1.rst). Slack and power that
-involve an SRAM rest on the typical-only fakeram model and are estimates.
+The run of each figure is named, with its record in runs/. part-route-5 is
+the partition's flow and sign-off run as committed (runs/part-route-5.rst).
+top-eco-8 is the top's latest sign-off run: top-drt-4's route
+(runs/top-route-4.rst), the routed ECO of top-eco-7 and the metal-free ECO,
+all on the partition before part-route-5 (drt-6, runs/part-route-3.rst,
+with the views of runs/top-eco-3.rst). flat-9 is flat timing on drt-6 and
+top-eco-8. Slack and power that involve an SRAM rest on the typical-only
+fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +4.2 ps; top +18.9 ps (sign-off, ls1_in_data[42] into u_part1) | drt-6, top-vt-5 | met |
-| hold at SS and FF | no negative slack | partition +23.8 ps SS, +0.9 ps FF; top func +12.0 ps SS, +6.0 ps FF, shift +12.7 ps SS, +6.0 ps FF | drt-6, top-vt-5 | met |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | drt-6, top-vt-5 | met |
-| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 44.2 ps of 55.5 at SS | drt-6 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.19%, top 1.15% (`make check-targets-*`) | drt-6, top-vt-5 | met |
-| partition utilization at RTL freeze | 54% | 54.01% placed scan netlist | drt-6 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-vt-5 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-vt-5 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-vt-5 | met |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at the partition | drt-6 | met at the partition |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.29%, VSS 0.28%; top VDD 0.94%, VSS 1.03%; both levels 1.32% (`make check-ir-levels`) | drt-6, top-vt-5 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 32.6 ps; top passes sign-off's clocks check | drt-6, top-vt-5 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes; top 14 pins up to 336 ps (12 on a net that a partition pin drives alone) | drt-6, top-vt-5 | met at the partition, open at the top |
-| DRC, LVS, routing | no error beyond a stock block's | partition clean; top 4 router markers, one an M4 short to VDD, which is also DRC's 2 M4.AUX.3 markers and LVS's one short; every other item passes | drt-6, top-vt-5 | met at the partition, open at the top |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | drt-6, top-vt-3 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | hold and port register clocks pass in every session; func SS setup -0.5 ps (u_part2 to u_part1's op clock gate); slew at SS over 320 ps on 615 top pins and 129 in the copies, worst 596 ps at u_part1's input buffer, and at FF on 55 pins in the south copies | flat-7 (drt-6 with top-vt-5) | open |
-| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, drt-6 | met |
-| partition cells | planned 26,000 | 35,275 at synthesis | drt-6 | over the plan |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.3 ps (ls1_in_data[42] into u_part1) | part-route-5, top-eco-8 | met |
+| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +17.6 ps SS, +1.1 ps FF, shift +4.3 ps SS, +0.7 ps FF | part-route-5, top-eco-8 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-8 | met |
+| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.4 ps at SS | part-route-5 | met at the partition |
+| SLVT share per level | at most 28% | partition 1.36%, top 1.08% (`make check-targets-*`) | part-route-5, top-eco-8 | met |
+| partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | part-route-5 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-8 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-8 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-eco-8 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-8 | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-8 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 50.8 ps | part-route-5, top-eco-8 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top 1 pin at 320.7 ps (input135/A, the input buffer of ls0_in_data[28], 138 um from its pin) | part-route-5, top-eco-8 | met at the partition, open at the top |
+| DRC, LVS, routing | no error beyond a stock block's | both levels: 0 router markers, DRC and LVS clean | part-route-5, top-eco-8 | met |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-8 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-9: setup +2.8 ps, hold +17.6 ps SS and +1.3 ps FF; func SS and shift SS fail on slew at 8 top pins (7 at the ECO's buffers on drt-6's output pins, up to 353.3 ps; input135/A), and func SS on one port register clock (57.0 ps from the mean, bound 55.6 ps); FF passes. flat-10 (part-route-5 with top-eco-7, a probe): no copy pin over the slew limit | flat-9, flat-10 | open |
+| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-8 | met |
+| partition cells | planned 26,000 | 35,275 at synthesis | part-route-5 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Closed and open
@@ -100,23 +111,40 @@ added, moved or removed; the DRC's M6.AUX.3 markers of top-drt-4, gone with
 the mended stream; the scan shift through all 20 chains and the target
 and IR checks again, on top-vt-3's final database.
 
-Open, each in signoff/pending: the top's 4 router markers and the short
-that DRC and LVS see there, slew on 14 pins, and flat timing (top-vt-5,
-flat-7, as top-vt-3 and flat-5 before): setup -0.5 ps in func SS and slew
-in every session. Flat, the slew
-is over 320 ps on 615 top pins and 129 pins inside the copies at SS, where
-the top's sign-off on the partition's view sees 14. All of it needs buffers: the
-12 staging registers on shf_out_data[245] hang on a partition output pin
-with no buffer, and u_ingress/_1510_ drives op_valid into all four
-partitions (the flat run finds 596 ps of slew at u_part1's input buffer).
-The partition's Liberty view carries no slew limit on its inputs and reads
-its outputs' slew lower than the flat run, so the top's sign-off on the
-views does not see most of it: a weakness of judging the top on views,
-which only the flat run's slew check covers. The routed ECO (flow/spb/eco_shift.tcl, flow/spb/eco.tcl) adds those
-buffers, but its detailed route routes the whole top again (pass 0 ended at
-26,043 markers, as a route from nothing does) and was stopped; its first
-tries broke 4,094 nets and stopped at DRT-1231 (runs/top-eco-1.rst). The
-partition did not need an ECO.
+Closed in part-route-5 and top-eco-8 (runs/part-route-5.rst): the
+partition's port buffers sit beside their pins, and its flow, built from
+synthesis, signs off (SIGNOFF PASS) with a metal-free ECO stage of its own
+(flow/common/vt_eco.tcl, with a hold guard seen to fail on a copy that
+sent every cell to SL); the ECO stages read the SPEF before and after the
+SDC, as sign-off does, so that the ports' reference register is chosen on
+routed arrivals; the top's routed ECO routed every net to 0 markers
+(top-eco-7), and the top's routing, DRC and LVS pass, so their pending rows
+are gone; the top's setup and hold pass again after the shift-mode clock
+swaps were given a 3 ps target; the scan, targets and IR checks pass on
+top-eco-8's final database.
+
+Open, each in signoff/pending: the top's slew at input135/A (320.7 ps,
+the input buffer of ls0_in_data[28], which the top's placement left 138 um
+from its pin; the metal-free ECO cannot move it), and flat timing (flat-9,
+above). Both come from port buffers far from their pins, the cause that
+part-route-5 removed in the partition: the top's place stage still puts its
+own port buffers beside the logic, and its partition pin buffers are
+driven by drt-6's outputs. The next run is the top's whole flow on
+part-route-5's abstract (its occupied-layer obstructions differ from
+drt-6's, and sign-off's macros check holds a top to the abstract it was
+made with, as top-vt-7 showed), with the top's port buffers moved beside
+their pins as the partition's are. flat-10, a probe of part-route-5 with
+top-eco-7, already has no copy pin over the slew limit; its func SS setup
+misses (up to -11.3 ps on ls1 inputs into u_part1) are paths that top-eco-7
+was repaired for on drt-6's views.
+
+Weaknesses known and not yet acted on: the top's routed ECO sessions
+(flow/spb/eco_shift.tcl, flow/spb/eco.tcl) still read the SDC before the
+SPEF, so they choose the ports' reference register on arrivals without
+wires; changing them reruns the ECO's detailed route, and top-eco-7 ran
+with them as they are. The top's sign-off on the partition's views does
+not see the slew that a top net brings into a partition input (the view
+carries no limit there); only the flat run checks it.
 
 The routed ECO's first complete route (top-eco-5, runs/top-eco-2.rst),
 with every net routed from its guides, ended at 0 router markers, and its
@@ -156,7 +184,7 @@ flow/spb/eco.tcl now takes every signal wire off first and stops before
 the detailed route on any net whose guides run 200 um beyond its pins
 (FLW-0609, `make test-detour-guard`); tested to the end of its global
 route (eco-grt-2) it routed all 28,478 nets in 41 s, with none unguided
-and none over. The detailed route after that change has not been run.
+and none over. The detailed route after that change ran in top-eco-7.
 
 A trial in the partition, not in its flow (part-route-4): moving its 366
 port buffers beside their pins after global placement takes its data
@@ -164,8 +192,9 @@ ports' slew from up to 381.9 ps to 44.5 ps, the cause of flat-6's 11 top
 slew pins, and its sign-off then fails on setup by 4.1 ps inside and on 4
 slew pins up to 334.7 ps at a port buffer's input. The partition's own
 routed ECO, tried on it, stopped in its first route pass on a broken net
-(1,402,774 markers), as the top's first ECO tries did. The partition of
-record stays drt-6.
+(1,402,774 markers), as the top's first ECO tries did. part-route-5 took
+the port buffers into the flow, with a metal-free ECO in place of that
+routed one.
 
 In two full CI runs the top's `signoff run --only ...,mutants,coverage`
 stopped with "Text file busy" when the command's mutant runner started a
@@ -216,7 +245,8 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
-| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default, or `eco`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses (flow/spb/vt_eco_shift.tcl) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco` by default, or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
+| `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads |
 | `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
@@ -274,7 +304,11 @@ fails all four sessions on the annotation of that run's 53 unrouted nets,
 and finds no slew miss inside the copies (runs/top-eco-2.rst). flat-7, on
 drt-6 with top-vt-5, fails as flat-5 did: slew in all four sessions and
 func SS setup by 0.5 ps on the op path, with hold +12.0 ps at SS and +1.4
-ps at FF (runs/top-eco-3.rst). It was first run on stand-ins: the partition's clock-tree database
+ps at FF (runs/top-eco-3.rst). flat-8 (part-route-5 with top-vt-6), flat-9
+(drt-6 with top-eco-8, the top of record) and flat-10 (part-route-5 with
+top-eco-7, a probe) are in runs/part-route-5.rst: flat-9 fails func SS and
+shift SS on slew at 8 top pins and func SS on one port register clock, and
+flat-10 finds no copy pin over the slew limit. It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
@@ -303,9 +337,9 @@ takes hours. The steps, in order:
 
 | step | what it does |
 |---|---|
-| `views-spb_part` | partition flow through detailed routing, finish (GDS) and hand-off views (the partition finishes from its routed database; `FINISH_FROM=eco` puts the ECO stage in for both levels) |
+| `views-spb_part` | partition flow through detailed routing, the metal-free ECO, finish (GDS) and hand-off views (`FINISH_FROM=routed` leaves the ECO out) |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); `VT_FROM_spb=eco` puts the routed ECO with its own detailed route (hours) under the metal-free ECO, and `FINISH_FROM=routed` leaves both ECOs out |
+| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); the routed ECO with its own detailed route (hours) lies under the metal-free ECO, `VT_FROM_spb=routed` leaves it out, and `FINISH_FROM=routed` leaves both ECOs out |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
 | `check-flat-timing` | flat timing of both levels |
 | `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
