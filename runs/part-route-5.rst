@@ -227,3 +227,25 @@ On top-eco-8's final database the scan shift passes through all 20 chains
 (0 bits wrong), the targets check passes (SLVT 1.08%, outline, channels,
 pins and layers), and `make check-ir-levels` sums drt-6's 0.294% and
 top-eco-8's 1.029% to 1.323%.
+
+top-cts-p5: the top's port buffers at their pins (trial, not in the flow)
+-------------------------------------------------------------------------
+
+In a second checkout, with part-route-5's build, the partition's move of
+port buffers beside their pins was put into a copy of the top's place stage
+(flow/spb/place.tcl, uncommitted) and the top's flow run from synthesis
+(`make -o build/spb_part/views/spb_part.lef build/spb/global_route.odb`).
+Placement moved 904 port buffers. The clock tree stage then stopped: hold
+repair inserted 789 buffers for 428 endpoints, and the legalization after
+it could not place 2 of them (hold3625, hold3642; DPL-0036 at
+flow/spb/cts.tcl's detailed_placement). A second session of the same stage
+that stopped at that point showed both on op_data inputs (op_data[47] and
+[49]), put at y 255.4 and 255.6 um, between their pins on the north edge
+(y 256.0 um, x 252.5 and 253.1 um) and their input buffers, which the
+place stage's legalizer had left 63 to 64 um west of the pins (x 189.4 and
+188.7 um, y 254.3 and 254.9 um). The legalizer found no free site for
+the two within its reach of 500 sites and 100 rows, which points to the
+11.8 um north channel beside the op pins being full of the moved port
+buffers and logic there; its density was not measured. The change stays out of the
+flow; at the top only the port buffers whose pin nets are long need to
+move, and the channel needs room kept for them.

@@ -699,3 +699,13 @@ estimate.
      - slew: 8 top pins at SS (7 partition output buffers up to 353.3 ps, input135/A); func SS port register clock 57.0 of 55.6 ps
      - drt-6 and top-eco-8 sign-off outputs
      - part-route-5.rst
+   * - top-cts-p5
+     - spb
+     - trial outside the flow: the top's 904 port buffers moved beside their pins, on part-route-5's views, from synthesis; stopped in the clock tree stage (DPL-0036 on 2 of 789 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - part-route-5.rst

@@ -133,7 +133,9 @@ driven by drt-6's outputs. The next run is the top's whole flow on
 part-route-5's abstract (its occupied-layer obstructions differ from
 drt-6's, and sign-off's macros check holds a top to the abstract it was
 made with, as top-vt-7 showed), with the top's port buffers moved beside
-their pins as the partition's are. flat-10, a probe of part-route-5 with
+their pins as the partition's are (a first trial of that, outside the
+flow, stopped in the clock tree stage, where the legalizer could not place
+2 of 789 hold buffers; runs/part-route-5.rst). flat-10, a probe of part-route-5 with
 top-eco-7, already has no copy pin over the slew limit; its func SS setup
 misses (up to -11.3 ps on ls1 inputs into u_part1) are paths that top-eco-7
 was repaired for on drt-6's views.
