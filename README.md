@@ -96,7 +96,7 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's, top-vt-3's and top-vt-5's final
+(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's and top-eco-8's final
 databases).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
