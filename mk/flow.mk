@@ -24,8 +24,12 @@ floorplan_scripts = $(COMMON) flow/common/floorplan.tcl flow/common/scan.tcl \
 place_scripts = $(COMMON) $(call stage_script,$(1),place) flow/common/scan.tcl flow/common/scan_timing.tcl
 cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl flow/common/scan_timing.tcl
 
-# Detailed routing is the one long run, so it takes twice the threads.
-ROUTE_THREADS ?= 8
+# Detailed routing is the one long run, so it takes more threads, pinned per
+# block since a route repeats exactly only at the same count: the partition's
+# records were routed at 8, and the top's from top-drt-5 on at 12, which
+# leaves this machine's 15 cores a little room beside one run.
+ROUTE_THREADS_spb_part ?= 8
+ROUTE_THREADS_spb ?= 12
 
 # The stage that each block finishes from. The partition finishes from its
 # metal-free ECO (flow/common/vt_eco.tcl) on its routed database: with its
@@ -141,7 +145,7 @@ build/$(1)/route.inputs: build/$(1)/$(ROUTE_FROM_$(1)).odb FORCE
 	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/routed.odb: build/$(1)/route.inputs
-	$$(call run,route,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(call stage_script,$(1),route))
+	$$(call run,route,env THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),route))
 	@mv $$@.tmp $$@
 
 # ECO
@@ -151,7 +155,7 @@ build/$(1)/eco.inputs: build/$(1)/$(ECO_FROM_$(1)).odb FORCE
 	  $(ECO_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
-	$$(call run,eco,env THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(call stage_script,$(1),eco))
+	$$(call run,eco,env THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),eco))
 	@mv $$@.tmp $$@
 
 # FILL, DATABASE AND STREAM

@@ -22,7 +22,12 @@ source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
+# The SPEF is read before the SDC and again after it, as in sign-off's
+# timing sessions and flow/spb/vt_eco.tcl: the SDC picks the ports'
+# reference register by the mean clock arrival, with the wires.
+source flow/spb/eco_common.tcl
 read_db $out_dir/eco_shift.odb
+read_corners $out_dir/routed.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
@@ -38,7 +43,6 @@ set far_displacement {160 130}
 set block [ord::get_db_block]
 
 # PARASITICS
-source flow/spb/eco_common.tcl
 read_corners $out_dir/routed.spef
 report_stage eco_initial
 

@@ -18,9 +18,13 @@ set corners {slow fast}
 source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
-source flow/spb/eco_common.tcl
 
+# The SPEF is read before the SDC and again after it, as in sign-off's
+# timing sessions and flow/spb/vt_eco.tcl: the SDC picks the ports'
+# reference register by the mean clock arrival, with the wires.
+source flow/spb/eco_common.tcl
 read_db $out_dir/routed.odb
+read_corners $out_dir/routed.spef
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 # With scan_en held at 1, OpenSTA passes no clock edge through a clock gate
