@@ -163,8 +163,20 @@ pdngen
 # North edge, west to east: the four load-store ports, then op, fill and
 # AXI4-Lite, each in name order with bit 0 westmost. Clock, resets, scan and
 # the divider phase leave south under the spine.
+# The north pins lie on a span centred on the spine, at $north_pin_pitch
+# apiece. Spread over the whole edge, the outermost pins lay 146 um from the
+# spine, above partitions that leave no rows and no horizontal track below
+# M7, and an input's driver drove that whole channel wire to its buffer in
+# the spine: 320.7 ps of slew at ls0_in_data[28]'s buffer (top-eco-8), and
+# 334.9 ps at axi_wdata[7]'s on top-drt-5's hold-stage database with
+# global route parasitics. Repair cannot buffer those wires, since the rows
+# nearest their pins are the spine's.
 set north [port_names {ls0_* ls1_* ls2_* ls3_* op_* fill_* axi_*}]
 set north [lsearch -all -inline -not -exact $north axi_rst_n]
-place_edge_pins $north north 2 [expr { $die_width - 2 }] $pin_layers
+set north_span [expr { [llength $north] * $north_pin_pitch }]
+set north_from [expr { max(2.0, $spine_x + $spine_width / 2 - $north_span / 2) }]
+set north_to [expr { min($die_width - 2.0, $north_from + $north_span) }]
+utl::info FLW 214 [format "%d north pins from %.2f to %.2f um." [llength $north] $north_from $north_to]
+place_edge_pins $north north $north_from $north_to $pin_layers
 set south [port_names {core_clk core_rst_n axi_rst_n clkdiv_phase scan_en scan_in* scan_out*}]
 place_edge_pins $south south $spine_x [expr { $spine_x + $spine_width }] $pin_layers

@@ -29,6 +29,9 @@ set core_margin 1.08
 set macro_halo 2.0
 set partition_halo 1.5
 set pin_layers {M5 M7}
+# The north pins' share of the edge, in um: each layer's pins then lie about
+# 0.4 um apart, six M7 tracks or eight M5 tracks.
+set north_pin_pitch 0.2
 set macro_orientations {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY * MY}
 
 # SCAN
