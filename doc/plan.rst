@@ -203,6 +203,14 @@ the two east partitions MY, so one pin plan serves all four.
   (runs drt-3 and drt-4).
 - The south partitions' load-store wiring runs north through the spine on
   M5 and M7, buffered in the spine.
+- The 907 north pins keep their order on a span of 181.4 um centred on the
+  spine (0.2 um apiece, from 80.2 to 261.6 um), alternating M5 and M7. The
+  partitions leave no row and no horizontal track below M7, so a pin's wire
+  runs through the north channel to the spine, where the nearest rows are.
+  Spread over the whole edge, the outermost pins lay 146 um from the spine,
+  and the inputs' drivers reached their buffers with up to 320.7 ps of slew
+  at SS (top-eco-8); on the span the farthest lies 68 um from it, and the
+  top's global-route wirelength fell 9% (top-grt-p7, runs/top-drt-6.rst).
 
 Sizes at RTL freeze
 -------------------
