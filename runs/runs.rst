@@ -709,3 +709,33 @@ estimate.
      - n/a
      - n/a
      - part-route-5.rst
+   * - top-drt-5
+     - spb
+     - the flow on part-route-5's views from the floor plan (north pins over the whole edge), detailed route at 12 threads, stopped in its fourth pass for top-grt-p7
+     - +7.3 (flow, global route)
+     - n/a
+     - +0.6 (flow, global route)
+     - 0 (458,023 um)
+     - 7,142 markers after the third pass; slew probe on hold.odb: axi_wdata[7] 334.9 ps at wire2474/A
+     - 26,615 cells at global route
+     - top-drt-6.rst
+   * - top-grt-p6
+     - spb
+     - trial outside the flow: 428 north inputs' port buffers as fixed BUFx12 cells in four rows at the top of the north channel, the rows' other sites filled; to global route
+     - -605.2 (flow, global route; ls1_in_data[42]'s buffer drove 95.5 fF to u_part1, 2,449.8 ps of slew)
+     - n/a
+     - n/a
+     - n/a
+     - with the buffers not kept from change: 198 overlaps after the resizer upsized fixed cells (DPL-0033)
+     - n/a
+     - top-drt-6.rst
+   * - top-grt-p7
+     - spb
+     - trial in a second checkout: north pins on a span of 0.2 um per pin centred on the spine, to global route
+     - +20.8 (flow, global route)
+     - n/a
+     - +1.5 (flow, global route)
+     - 0 (416,550 um)
+     - slew probe: 2 output buffers over 320 ps on ls1 nets over spine rows (338.6 ps), which a further repair took to 229.4 ps
+     - 26,310 cells at global route
+     - top-drt-6.rst

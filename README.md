@@ -33,12 +33,16 @@ detailed route of every net (top-eco-7, 0 router markers), and the
 metal-free ECO (runs/part-route-5.rst). Its sign-off run ends in SIGNOFF
 OPEN: setup, hold, routing, DRC and LVS pass, and the one miss left, under
 its pending row, is slew 320.7 ps against 320 ps at one top input buffer
-that placement left 138 um from its pin. `make` at this commit builds the
-partition as part-route-5 and would build the top again on it; that top
-has not been run. Sign-off's macros check holds a top to the abstract that
-it was made with, and part-route-5's abstract differs from drt-6's in its
-occupied-layer obstructions (top-vt-7 failed that check), so the top's
-whole flow has to run again on the new partition.
+that placement left 138 um from its pin. Sign-off's macros check holds a
+top to the abstract that it was made with, and part-route-5's abstract
+differs from drt-6's in its occupied-layer obstructions (top-vt-7 failed
+that check), so the top's whole flow runs again on the new partition.
+`make` at this commit builds it so, with the north pins on a span centred
+on the spine (doc/plan.rst, "Floorplan"): spread over the whole edge, the
+outermost pins lay 146 um from the spine, and the inputs' drivers drove
+that channel wire to buffers in the spine, which repair cannot shorten.
+That top, top-drt-6 (runs/top-drt-6.rst, with the stage it reached), has
+not yet been through its routed ECO, finish and sign-off.
 
 Flat timing on the top of record (flat-9, drt-6 with top-eco-8) passes
 setup (+2.8 ps) and hold (+17.6 ps at SS, +1.3 ps at FF) and both FF
@@ -127,26 +131,27 @@ Open, each in signoff/pending: the top's slew at input135/A (320.7 ps,
 the input buffer of ls0_in_data[28], which the top's placement left 138 um
 from its pin; the metal-free ECO cannot move it), and flat timing (flat-9,
 above). Both come from port buffers far from their pins, the cause that
-part-route-5 removed in the partition: the top's place stage still puts its
-own port buffers beside the logic, and its partition pin buffers are
-driven by drt-6's outputs. The next run is the top's whole flow on
-part-route-5's abstract (its occupied-layer obstructions differ from
-drt-6's, and sign-off's macros check holds a top to the abstract it was
-made with, as top-vt-7 showed), with the top's port buffers moved beside
-their pins as the partition's are (a first trial of that, outside the
-flow, stopped in the clock tree stage, where the legalizer could not place
-2 of 789 hold buffers; runs/part-route-5.rst). flat-10, a probe of part-route-5 with
-top-eco-7, already has no copy pin over the slew limit; its func SS setup
-misses (up to -11.3 ps on ls1 inputs into u_part1) are paths that top-eco-7
-was repaired for on drt-6's views.
+part-route-5 removed in the partition. At the top the partitions leave no
+rows near the north pins: two trials of putting the top's port buffers
+beside their pins failed (top-cts-p5, runs/part-route-5.rst: 2 hold
+buffers left unplaced; top-grt-p6, runs/top-drt-6.rst: fixed buffers in
+rows at the top of the north channel, which repair neither buffered behind
+nor left alone), and the top's flow now brings the north pins to within
+68 um of the spine instead (top-grt-p7: setup at global route from +7.3
+to +20.8 ps, wirelength 9% lower). The next runs are top-drt-6's routed
+ECO, metal-free ECO, finish and sign-off, then flat timing on part-route-5
+and it. flat-10, a probe of part-route-5 with top-eco-7, already has no
+copy pin over the slew limit; its func SS setup misses (up to -11.3 ps on
+ls1 inputs into u_part1) are paths that top-eco-7 was repaired for on
+drt-6's views.
 
-Weaknesses known and not yet acted on: the top's routed ECO sessions
-(flow/spb/eco_shift.tcl, flow/spb/eco.tcl) still read the SDC before the
-SPEF, so they choose the ports' reference register on arrivals without
-wires; changing them reruns the ECO's detailed route, and top-eco-7 ran
-with them as they are. The top's sign-off on the partition's views does
-not see the slew that a top net brings into a partition input (the view
-carries no limit there); only the flat run checks it.
+The top's routed ECO sessions (flow/spb/eco_shift.tcl, flow/spb/eco.tcl)
+now read the SPEF before and after the SDC, as sign-off does; top-eco-7
+and top-eco-8 ran before that change.
+
+Weakness known and not yet acted on: the top's sign-off on the partition's
+views does not see the slew that a top net brings into a partition input
+(the view carries no limit there); only the flat run checks it.
 
 The routed ECO's first complete route (top-eco-5, runs/top-eco-2.rst),
 with every net routed from its guides, ended at 0 router markers, and its
@@ -250,7 +255,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco` by default, or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
-| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads |
+| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads. The top's detailed routes run at 12 threads and the partition's at 8 (`ROUTE_THREADS_spb`, `ROUTE_THREADS_spb_part` in mk/flow.mk), since a route repeats exactly only at the same count |
 | `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
 | `make test-view-margins` | the views' constraint rewrite (flow/common/view_margins.tcl) on small models: it must raise exactly the named constraints and stop on a multi-line table, a missing pin, two timing groups of one check and a file without a library group (in CI) |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
