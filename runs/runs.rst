@@ -739,3 +739,13 @@ estimate.
      - slew probe: 2 output buffers over 320 ps on ls1 nets over spine rows (338.6 ps), which a further repair took to 229.4 ps
      - 26,310 cells at global route
      - top-drt-6.rst
+   * - top-drt-6
+     - spb
+     - the flow at 53774f2 on part-route-5's views, north pins on the span, from the floor plan through the detailed route (12 threads, 22 passes, 2 h 50 min); shift-mode ECO session started
+     - +147.0 (flow, route extraction)
+     - 0
+     - -30.5 (flow, both corners in one session; scan_in[18])
+     - 0 (global route)
+     - 0 router markers, 0 antenna violations
+     - 26,575 cells; 359,453 um of wire
+     - top-drt-6.rst

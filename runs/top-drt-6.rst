@@ -147,4 +147,26 @@ the floor plan with it.
 top-drt-6
 ---------
 
-The flow at this commit from the floor plan (`make build/spb/routed.odb`, THREADS=4, detailed route at 12 threads) reproduced top-grt-p7 to the global route (setup +20.8 ps, 416,550 um). Its detailed route was still running when this record was written; its figures follow in the next record.
+The flow at commit 53774f2's flow files, from the floor plan (`make
+build/spb/routed.odb`, THREADS=4, detailed route at 12 threads), reproduced
+top-grt-p7 to the global route (setup +20.8 ps, 416,550 um, 0 overflow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - floor plan, place, clock tree, global route
+     - 23 s, 71 s, 233 s, 156 s
+     - as top-grt-p7
+   * - hold, slow then fast session
+     - 87 s, 1,736 s
+     - no slew miss in the flow's view after the slow session; 165 hold buffers at FF; 26,575 cells, SLVT 0.8%
+   * - detailed route
+     - 10,222 s (2 h 50 min)
+     - 24,080 markers after the first pass, 0 after the 22nd; 0 antenna violations. The flow's view with the route's extraction (both corners in one session): setup +147.0 ps (core_clk, SS); hold -30.5 ps (SS) and -29.3 ps (FF) from scan_in[18], -9.0 ps (SS) on axi_araddr into u_axi/ar_word, TNS of hold -2,345.7 ps; top-drt-4 read +170.4, -34.6 and -29.0 ps on the same report, which its routed ECO and metal-free ECO then closed
+
+The shift-mode ECO session (flow/spb/eco_shift.tcl) was started on it;
+the routed ECO (flow/spb/eco.tcl), the metal-free ECO, finish and sign-off
+have not been run on it yet.
