@@ -749,3 +749,13 @@ estimate.
      - 0 router markers, 0 antenna violations
      - 26,575 cells; 359,453 um of wire
      - top-drt-6.rst
+   * - top-vt-8
+     - spb
+     - probe: top-drt-6's route with the metal-free ECO alone (VT_FROM_spb=routed), finish, sign-off run: SIGNOFF FAIL, 26 passed (not recorded)
+     - +8.9 (func, SS; ls1_in_tag[5] into u_part1)
+     - 0
+     - -38.3 (shift, FF; axi_araddr into u_axi, repaired by the routed ECO, left out here); func FF -0.6
+     - n/a
+     - 0 router markers, DRC, LVS, macros and IR pass; slew 24 ls1 input port buffers up to 444.8 ps
+     - 26,575 cells, 4,143.7 um2; power 104.6 mW (estimate)
+     - top-drt-6.rst

@@ -167,6 +167,42 @@ top-grt-p7 to the global route (setup +20.8 ps, 416,550 um, 0 overflow).
      - 10,222 s (2 h 50 min)
      - 24,080 markers after the first pass, 0 after the 22nd; 0 antenna violations. The flow's view with the route's extraction (both corners in one session): setup +147.0 ps (core_clk, SS); hold -30.5 ps (SS) and -29.3 ps (FF) from scan_in[18], -9.0 ps (SS) on axi_araddr into u_axi/ar_word, TNS of hold -2,345.7 ps; top-drt-4 read +170.4, -34.6 and -29.0 ps on the same report, which its routed ECO and metal-free ECO then closed
 
-The shift-mode ECO session (flow/spb/eco_shift.tcl) was started on it;
-the routed ECO (flow/spb/eco.tcl), the metal-free ECO, finish and sign-off
-have not been run on it yet.
+top-vt-8: top-drt-6's route with the metal-free ECO alone (probe)
+------------------------------------------------------------------
+
+In a second checkout with top-drt-6's build, `make VT_FROM_spb=routed
+build/spb/final/spb.odb` ran the metal-free ECO on the route (15 cells and
+19 clock cells changed flavour; the shift session left u_axi/ar_word[4] at
+-36.2 ps with no clock cell left to speed up, FLW-0634), finish, and
+`signoff run signoff/spb.toml`: SIGNOFF FAIL, 26 passed. It was not
+recorded.
+
+- Pass: macros (the top now matches part-route-5's abstract), placement,
+  routing (0 router markers), DRC, LVS, IR drop (1.03%), equivalence,
+  gate simulation, clocks, power (104.6 mW, an estimate).
+- Setup passes in every mode and corner: +8.9 ps at func SS
+  (ls1_in_tag[5] into u_part1).
+- Hold fails where the routed ECO repairs it, which this probe left out:
+  shift SS -35.1 ps and shift FF -38.3 ps (axi_araddr[5] into
+  u_axi/ar_word[3], 36 endpoints at SS), func FF -0.6 ps (scan_in[19] into
+  u_shuffle/u_crossbar/out_data[176]). top-drt-4's route read the same
+  shift misses before its ECO (runs/top-eco-3.rst).
+- Slew fails at 24 pins at SS, all of them u_part1's load-store inputs'
+  port buffers: input261/A (ls1_in_tag[5]) 444.8 ps, input260/A
+  (ls1_in_tag[4]) 444.7 ps, down to input232/A 332.3 ps. Those buffers sit
+  beside u_part1's pins in the south, and each port's driver drives the
+  150 um run up the spine from the north pin; repair in the hold stage,
+  on global route parasitics, left those nets alone, and routed they read
+  up to 1.7 times more. No input over the partitions misses any more.
+- record fails on the figures that changed (cell area 4,143.7 against
+  4,332.7 um2, wirelength 359,453 against 401,641 um, hold).
+
+The routed ECO's repair (flow/spb/eco.tcl) judges slew on placement
+estimates, which read those straight spine runs lower still, and its pin
+buffers serve partition pins only; as it stands it would not buffer these
+24 port nets. The next step is a buffer on each input port net over the
+limit on the routed extraction, at the spine's north end beside its pin,
+in the routed ECO, before that ECO is run.
+
+The shift-mode ECO session (flow/spb/eco_shift.tcl) was started on
+top-drt-6's route in the main build.

@@ -41,8 +41,13 @@ that check), so the top's whole flow runs again on the new partition.
 on the spine (doc/plan.rst, "Floorplan"): spread over the whole edge, the
 outermost pins lay 146 um from the spine, and the inputs' drivers drove
 that channel wire to buffers in the spine, which repair cannot shorten.
-That top, top-drt-6 (runs/top-drt-6.rst, with the stage it reached), has
-not yet been through its routed ECO, finish and sign-off.
+That top, top-drt-6 (runs/top-drt-6.rst), routes to 0 router markers; its
+routed ECO has not been run. A probe that finished its route with the
+metal-free ECO alone (top-vt-8, not recorded) passes the macros check,
+routing, DRC, LVS, IR and setup (+8.9 ps), and fails hold in shift mode
+(-38.3 ps on the AXI4-Lite inputs, which the routed ECO repairs) and slew
+at 24 of u_part1's load-store input port buffers (up to 444.8 ps), whose
+ports drive the 150 um run up the spine from their pins.
 
 Flat timing on the top of record (flat-9, drt-6 with top-eco-8) passes
 setup (+2.8 ps) and hold (+17.6 ps at SS, +1.3 ps at FF) and both FF
@@ -138,9 +143,12 @@ buffers left unplaced; top-grt-p6, runs/top-drt-6.rst: fixed buffers in
 rows at the top of the north channel, which repair neither buffered behind
 nor left alone), and the top's flow now brings the north pins to within
 68 um of the spine instead (top-grt-p7: setup at global route from +7.3
-to +20.8 ps, wirelength 9% lower). The next runs are top-drt-6's routed
-ECO, metal-free ECO, finish and sign-off, then flat timing on part-route-5
-and it. flat-10, a probe of part-route-5 with top-eco-7, already has no
+to +20.8 ps, wirelength 9% lower). The routed ECO judges slew on placement
+estimates and buffers partition pins only, so it would not buffer those 24
+port nets; it needs a buffer on each input port net over the limit on the
+routed extraction, beside the pin at the spine's north end. Then come
+top-drt-6's routed ECO, metal-free ECO, finish and sign-off, and flat
+timing on part-route-5 and it. flat-10, a probe of part-route-5 with top-eco-7, already has no
 copy pin over the slew limit; its func SS setup misses (up to -11.3 ps on
 ls1 inputs into u_part1) are paths that top-eco-7 was repaired for on
 drt-6's views.
