@@ -205,4 +205,7 @@ limit on the routed extraction, at the spine's north end beside its pin,
 in the routed ECO, before that ECO is run.
 
 The shift-mode ECO session (flow/spb/eco_shift.tcl) was started on
-top-drt-6's route in the main build.
+top-drt-6's route in the main build and stopped after 30 minutes, still in
+its hold repair (40 endpoints, -91.3 ps at its start with both corners
+loaded; top-eco-7's session took 13 minutes from -50.9 ps), so that no run
+was left going; it runs again from the route.
