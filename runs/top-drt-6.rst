@@ -194,6 +194,9 @@ recorded.
   150 um run up the spine from the north pin; repair in the hold stage,
   on global route parasitics, left those nets alone, and routed they read
   up to 1.7 times more. No input over the partitions misses any more.
+- Layout picture of its final database (flow/common/image.py):
+  runs/spb_layout_top-vt-8.png, with the north pins' wires gathered over
+  the spine.
 - record fails on the figures that changed (cell area 4,143.7 against
   4,332.7 um2, wirelength 359,453 against 401,641 um, hold).
 
