@@ -59,10 +59,11 @@ VIEW_LEF_spb := build/spb_part/views/spb_part.lef
 VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
-# The top's ECO buffers its partitions' pins (flow/spb/part_pins.tcl),
+# The top's ECO buffers its partitions' pins (flow/spb/part_pins.tcl) and
+# its long input ports (flow/spb/port_buffers.tcl),
 # and starts from its shift-mode hold session (TOP ECO below), which hands it
 # the nets to route; it routes the route stage's last markers' nets again.
-ECO_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/eco_common.tcl
+ECO_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/port_buffers.tcl flow/spb/eco_common.tcl
 ECO_FROM_spb_part := routed
 ECO_FROM_spb := eco_shift
 ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt build/spb/routed.spef

@@ -45,6 +45,14 @@ set block [ord::get_db_block]
 # PARASITICS
 read_corners $out_dir/routed.spef
 report_stage eco_initial
+# The input ports whose nets are long (flow/spb/port_buffers.tcl), picked on
+# the routed extraction before any repair; they are buffered after the
+# partition pins. On top-drt-6's route the target of 180 ps picks 42 of
+# u_part1's load-store inputs (up to 444.8 ps) and 9 fill and AXI4-Lite
+# inputs (up to 200.2 ps); the library's limit is 320 ps.
+source flow/spb/port_buffers.tcl
+set long_inputs [long_input_ports 180.0]
+utl::info FLW 629 "[llength $long_inputs] input ports over 180 ps: [lrange $long_inputs 0 4]"
 
 # REPAIR
 # Every cell is recorded first, so that the nets of new, moved and resized
@@ -93,6 +101,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 source flow/spb/part_pins.tcl
 buffer_partition_outputs 200.0 BUFx4_ASAP7_75t_R
 buffer_partition_inputs 200.0 BUFx4_ASAP7_75t_R
+# The long input ports' buffers move to the middle of their runs, 3 um clear
+# of the macros (flow/spb/port_buffers.tcl).
+buffer_long_inputs $long_inputs BUFx4_ASAP7_75t_R 3.0
 # repair_design judges the nets that the buffers split, which the extraction
 # no longer describes, so it runs on placement estimates for every net; with
 # the extraction alone its new nets had no parasitics (EST-0027, top-eco-3).
