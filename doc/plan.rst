@@ -202,7 +202,14 @@ the two east partitions MY, so one pin plan serves all four.
   them, where 69% of the router's markers lay after three iterations
   (runs drt-3 and drt-4).
 - The south partitions' load-store wiring runs north through the spine on
-  M5 and M7, buffered in the spine.
+  M5 and M7, buffered in the spine. The constant banks fill the spine's west
+  side from 120.5 to 208.6 um, so a run from a north pin to u_part1 has no
+  row beside it for about 90 um. On top-drt-6's route the placer had left
+  u_part1's load-store input buffers beside u_part1's pins, and each port
+  drove its whole run of about 175 um (5.5 kOhm and 36 fF, 444.8 ps of
+  slew at SS); the top's routed ECO moves the buffer of every input port
+  over 180 ps on the routed extraction to the middle of its run, clear of
+  the banks (flow/spb/port_buffers.tcl), here just above them.
 - The 907 north pins keep their order on a span of 181.4 um centred on the
   spine (0.2 um apiece, from 80.2 to 261.6 um), alternating M5 and M7. The
   partitions leave no row and no horizontal track below M7, so a pin's wire
