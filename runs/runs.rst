@@ -759,3 +759,13 @@ estimate.
      - 0 router markers, DRC, LVS, macros and IR pass; slew 24 ls1 input port buffers up to 444.8 ps
      - 26,575 cells, 4,143.7 um2; power 104.6 mW (estimate)
      - top-drt-6.rst
+   * - top-eco-9
+     - spb
+     - the flow at 780f7c8 from top-drt-6's route: shift-mode ECO (129 hold buffers), routed ECO with 47 long input ports' buffers moved to the middle of their runs, full route (17 passes), metal-free ECO, finish, sign-off run (recorded): SIGNOFF FAIL, 25 passed
+     - +6.2 (func, SS)
+     - 0
+     - -1.8 (shift, FF; axi_wstrb[1] into u_axi/w_strb[1]_reg); func +25.5 SS, +5.0 FF
+     - 0 (global route)
+     - 7 router markers and 1 short in u_crossbar/g_part[3].u_gather; DRC, macros and IR pass; slew passes (worst 317.5 ps)
+     - 27,175 cells, 4,226.2 um2; 361,039 um of wire; power 104.8 mW (estimate)
+     - top-eco-9.rst

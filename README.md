@@ -10,7 +10,7 @@ collectors and a load-store port to its L1 neighbor.
 
 ![partition layout, part-route-5](runs/spb_part_layout.png)
 
-![top layout, top-eco-8, on drt-6's partition](runs/spb_layout.png)
+![top layout, top-eco-9, on part-route-5](runs/spb_layout.png)
 
 **Status: the partition is signed off; the top is not.** RTL freeze is
 declared from commit a603faf on: later RTL changes need a reason from a
@@ -26,39 +26,25 @@ runs/part-route-5.rst): setup +3.6 ps, hold +0.6 ps, worst slew 248.7 ps,
 0 router markers, DRC and LVS clean. Its views carry its on-chip variation
 at its inputs (runs/top-eco-3.rst).
 
-The top of record, top-eco-8, was built on the partition before that
-change (drt-6, runs/part-route-3.rst, the flow of commit 5c9a41c): the
-route of top-drt-4, the routed ECO with a buffer at each partition pin and a
-detailed route of every net (top-eco-7, 0 router markers), and the
-metal-free ECO (runs/part-route-5.rst). Its sign-off run ends in SIGNOFF
-OPEN: setup, hold, routing, DRC and LVS pass, and the one miss left, under
-its pending row, is slew 320.7 ps against 320 ps at one top input buffer
-that placement left 138 um from its pin. Sign-off's macros check holds a
-top to the abstract that it was made with, and part-route-5's abstract
-differs from drt-6's in its occupied-layer obstructions (top-vt-7 failed
-that check), so the top's whole flow runs again on the new partition.
-`make` at this commit builds it so, with the north pins on a span centred
-on the spine (doc/plan.rst, "Floorplan"): spread over the whole edge, the
-outermost pins lay 146 um from the spine, and the inputs' drivers drove
-that channel wire to buffers in the spine, which repair cannot shorten.
-That top, top-drt-6 (runs/top-drt-6.rst), routes to 0 router markers; its
-routed ECO has not been run. A probe that finished its route with the
-metal-free ECO alone (top-vt-8, not recorded) passes the macros check,
-routing, DRC, LVS, IR and setup (+8.9 ps), and fails hold in shift mode
-(-38.3 ps on the AXI4-Lite inputs, which the routed ECO repairs) and slew
-at 24 of u_part1's load-store input port buffers (up to 444.8 ps), whose
-ports drive the 150 um run up the spine from their pins.
-
-Flat timing on the top of record (flat-9, drt-6 with top-eco-8) passes
-setup (+2.8 ps) and hold (+17.6 ps at SS, +1.3 ps at FF) and both FF
-sessions; func SS and shift SS fail on slew at 8 top pins, seven of them
-the ECO's buffers on drt-6's partition outputs (up to 353.3 ps, since
-drt-6's port buffers sit beside the logic and drive the wire to the pin),
-and func SS on one port register clock 57.0 ps from the mean against 55.6
-ps. On part-route-5 with top-eco-7 (flat-10, a probe: that top was built
-for drt-6) every slew check inside the copies passes at SS and FF, and
-func SS fails on setup by up to 11.3 ps on six ls1 inputs into u_part1,
-which top-eco-7 was not repaired for, and on input135/A.
+The top of record is now top-eco-9 (runs/top-eco-9.rst), the top's whole
+flow on part-route-5's views: top-drt-6's floor plan, placement and route
+(runs/top-drt-6.rst, north pins on a span centred on the spine, doc/plan.rst,
+"Floorplan"), then the routed ECO, which now also moves the buffer of each
+long input port to the middle of its run (flow/spb/port_buffers.tcl), the
+metal-free ECO and finish, from the flow at 780f7c8. Its recorded sign-off
+run ends in SIGNOFF FAIL with 25 checks passed. Slew passes at every pin
+(worst 317.5 ps at SS; u_part1's load-store input buffers, up to 444.8 ps
+on the probe top-vt-8, are no longer among the worst), and so do setup
+(+6.2 ps), the macros check against part-route-5's abstract, DRC, IR
+(1.03%) and the clock checks. Three checks miss, each under its pending
+row: routing, with 7 router markers in the shuffle's crossbar gather in the
+spine's middle, where the routed ECO's detailed route stopped after its
+17th pass (44 markers from the 14th to the 16th, 9 after the 17th); LVS,
+with that gather's one short; and hold in shift mode at FF, -1.8 ps at
+u_axi/w_strb[1]_reg/D. The fourth failed item, electrical, was the old slew
+row with nothing left under it, and is gone. top-eco-8, the previous top of
+record, was built on drt-6's abstract and no longer matches the partition
+of record.
 
 ## Targets and results
 
