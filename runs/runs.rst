@@ -769,3 +769,13 @@ estimate.
      - 7 router markers and 1 short in u_crossbar/g_part[3].u_gather; DRC, macros and IR pass; slew passes (worst 317.5 ps)
      - 27,175 cells, 4,226.2 um2; 361,039 um of wire; power 104.8 mW (estimate)
      - top-eco-9.rst
+   * - flat-11
+     - spb with four spb_part
+     - flat timing on part-route-5 and top-eco-9 (`make check-flat-timing`): 4 of 4 pass
+     - +6.2 (func, SS)
+     - 0
+     - func +24.6 (SS), +0.6 (FF); shift +24.6 (SS), +0.6 (FF)
+     - n/a
+     - slew: no pin over its limit at either level; every port register clock within its bound
+     - part-route-5 and top-eco-9 sign-off outputs
+     - top-eco-9.rst

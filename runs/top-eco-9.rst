@@ -112,3 +112,47 @@ top-vt-8's database (the same route with flavour swaps only). It inserted
 129 hold buffers in 2,358 s, where top-drt-4's session had inserted 40 in
 765 s. The fast corner's reference differs in each view, and one
 endpoint at FF is left 1.8 ps short.
+
+Flat timing (flat-11)
+---------------------
+
+`make check-flat-timing` on part-route-5's and top-eco-9's sign-off
+outputs: FLAT TIMING PASS, all four sessions. func SS: setup +6.2, hold
++24.6; func FF: hold +0.6; shift SS: setup +389.1, hold +24.6; shift FF:
+hold +0.6. No pin is over its slew limit in the top or any copy, and every
+port register's clock lies within its bound (worst 54.0 ps from the mean
+against 55.6 ps, u_shuffle/u_staging/buffer_data[1940]_reg at
+top_u_part2, func SS). Flat, over both levels, the shift-mode hold at FF
+that the top's sign-off reads at -1.8 ps on the partitions' views passes.
+
+Project checks on the final database
+------------------------------------
+
+- `make check-scan-spb`: SCAN PASS, 20 chains, 0 bits wrong.
+- `make check-targets-spb`: TARGET CHECK PASS; 27,175 standard cells,
+  12,348 R, 14,542 L, 285 SL (1.05% SLVT); channels 11.60 to 11.78 um and
+  6.00 um; north pins in order from 80.22 to 261.42 um.
+- `make check-ir-levels` on both levels' sign-off reports: IR LEVELS CHECK
+  PASS, partition 0.291% + top 1.033% = 1.324% against 3.0%. (Its first
+  try, in the same chain, ran while the second sign-off run below had
+  emptied build/signoff/spb, and failed on the missing report, as it
+  should.)
+
+Sign-off again with the pending rows rewritten (recorded)
+---------------------------------------------------------
+
+signoff/pending then held rows for spb:routing, spb:lvs and spb:slack with
+the figures above, and no longer the slew row or the flat-timing row.
+`signoff run signoff/spb.toml -j 8 --record`: SIGNOFF OPEN, 26 passed;
+open: routing, lvs, slack; electrical passes. The figures are those of the
+first run.
+
+Next
+----
+
+- The routed ECO's detailed route stops after its 17th pass
+  (-droute_end_iter 16 in flow/spb/eco.tcl); top-drt-6's route of the same
+  floor plan needed 23 passes. Raise the limit and route the ECO again from
+  top-drt-6's route.
+- The shift-mode ECO session: one session for each corner, so that the
+  SDC's reference register is the one that sign-off picks at that corner.

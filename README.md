@@ -31,8 +31,9 @@ flow on part-route-5's views: top-drt-6's floor plan, placement and route
 (runs/top-drt-6.rst, north pins on a span centred on the spine, doc/plan.rst,
 "Floorplan"), then the routed ECO, which now also moves the buffer of each
 long input port to the middle of its run (flow/spb/port_buffers.tcl), the
-metal-free ECO and finish, from the flow at 780f7c8. Its recorded sign-off
-run ends in SIGNOFF FAIL with 25 checks passed. Slew passes at every pin
+metal-free ECO and finish, from the flow at 780f7c8. Its first recorded
+sign-off run ended in SIGNOFF FAIL with 25 checks passed; run again with
+the pending rows rewritten, it ends in SIGNOFF OPEN with 26 passed. Slew passes at every pin
 (worst 317.5 ps at SS; u_part1's load-store input buffers, up to 444.8 ps
 on the probe top-vt-8, are no longer among the worst), and so do setup
 (+6.2 ps), the macros check against part-route-5's abstract, DRC, IR
@@ -41,43 +42,49 @@ row: routing, with 7 router markers in the shuffle's crossbar gather in the
 spine's middle, where the routed ECO's detailed route stopped after its
 17th pass (44 markers from the 14th to the 16th, 9 after the 17th); LVS,
 with that gather's one short; and hold in shift mode at FF, -1.8 ps at
-u_axi/w_strb[1]_reg/D. The fourth failed item, electrical, was the old slew
-row with nothing left under it, and is gone. top-eco-8, the previous top of
+u_axi/w_strb[1]_reg/D. The first run's fourth failed check, electrical,
+failed on the old slew row with nothing left under it; that row is gone. top-eco-8, the previous top of
 record, was built on drt-6's abstract and no longer matches the partition
 of record.
+
+Flat timing on part-route-5 and top-eco-9 (flat-11, `make
+check-flat-timing`) passes all four sessions: setup +6.2 ps at SS, hold
++24.6 ps at SS and +0.6 ps at FF in both modes, no pin over its slew limit
+in the top or any partition copy, and every port register's clock within
+its bound. Flat, the shift-mode hold at FF that sign-off reads at -1.8 ps
+on the partitions' views passes; its pending row stays, since sign-off's
+slack check is the judge.
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. part-route-5 is
 the partition's flow and sign-off run as committed (runs/part-route-5.rst).
-top-eco-8 is the top's latest sign-off run: top-drt-4's route
-(runs/top-route-4.rst), the routed ECO of top-eco-7 and the metal-free ECO,
-all on the partition before part-route-5 (drt-6, runs/part-route-3.rst,
-with the views of runs/top-eco-3.rst). flat-9 is flat timing on drt-6 and
-top-eco-8. Slack and power that involve an SRAM rest on the typical-only
+top-eco-9 is the top's latest sign-off run, its whole flow on
+part-route-5's views (runs/top-drt-6.rst, runs/top-eco-9.rst). flat-11 is
+flat timing on part-route-5 and top-eco-9. Slack and power that involve an SRAM rest on the typical-only
 fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.3 ps (ls1_in_data[42] into u_part1) | part-route-5, top-eco-8 | met |
-| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +17.6 ps SS, +1.1 ps FF, shift +4.3 ps SS, +0.7 ps FF | part-route-5, top-eco-8 | met |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-8 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.2 ps (u_shuffle/out_beat[0]_reg to u_modes/following_entry[7]_reg) | part-route-5, top-eco-9 | met |
+| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +25.5 ps SS, +5.0 ps FF, shift +25.5 ps SS, -1.8 ps FF (axi_wstrb[1] to u_axi/w_strb[1]_reg, 2 endpoints) | part-route-5, top-eco-9 | met at the partition, open at the top |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-9 | met |
 | port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.4 ps at SS | part-route-5 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.36%, top 1.08% (`make check-targets-*`) | part-route-5, top-eco-8 | met |
+| SLVT share per level | at most 28% | partition 1.36%, top 1.05% (`make check-targets-*`) | part-route-5, top-eco-9 | met |
 | partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | part-route-5 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-8 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-8 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes | top-eco-8 | met |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-8 | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-8 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 50.8 ps | part-route-5, top-eco-8 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top 1 pin at 320.7 ps (input135/A, the input buffer of ls0_in_data[28], 138 um from its pin) | part-route-5, top-eco-8 | met at the partition, open at the top |
-| DRC, LVS, routing | no error beyond a stock block's | both levels: 0 router markers, DRC and LVS clean | part-route-5, top-eco-8 | met |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-8 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-9: setup +2.8 ps, hold +17.6 ps SS and +1.3 ps FF; func SS and shift SS fail on slew at 8 top pins (7 at the ECO's buffers on drt-6's output pins, up to 353.3 ps; input135/A), and func SS on one port register clock (57.0 ps from the mean, bound 55.6 ps); FF passes. flat-10 (part-route-5 with top-eco-7, a probe): no copy pin over the slew limit | flat-9, flat-10 | open |
-| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-8 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-9 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-9 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | top-eco-9 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-9 | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-9 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 47.7 ps | part-route-5, top-eco-9 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top passes (worst 317.5 ps, u_shuffle/u_crossbar/out_data[211]_reg/D) | part-route-5, top-eco-9 | met |
+| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS clean; top: DRC passes, 7 router markers and 1 short in the crossbar gather of partition 3 | part-route-5, top-eco-9 | met at the partition, open at the top |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-9 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-11: all four sessions pass; setup +6.2 ps (func SS), hold +24.6 ps SS and +0.6 ps FF in both modes, no pin over its slew limit at either level, every port register clock within its bound (`make check-flat-timing`) | flat-11 | met |
+| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-9 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | part-route-5 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
@@ -91,8 +98,8 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's and top-eco-8's final
-databases).
+(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's, top-eco-8's and top-eco-9's
+final databases).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
@@ -118,30 +125,25 @@ are gone; the top's setup and hold pass again after the shift-mode clock
 swaps were given a 3 ps target; the scan, targets and IR checks pass on
 top-eco-8's final database.
 
-Open, each in signoff/pending: the top's slew at input135/A (320.7 ps,
-the input buffer of ls0_in_data[28], which the top's placement left 138 um
-from its pin; the metal-free ECO cannot move it), and flat timing (flat-9,
-above). Both come from port buffers far from their pins, the cause that
-part-route-5 removed in the partition. At the top the partitions leave no
-rows near the north pins: two trials of putting the top's port buffers
-beside their pins failed (top-cts-p5, runs/part-route-5.rst: 2 hold
-buffers left unplaced; top-grt-p6, runs/top-drt-6.rst: fixed buffers in
-rows at the top of the north channel, which repair neither buffered behind
-nor left alone), and the top's flow now brings the north pins to within
-68 um of the spine instead (top-grt-p7: setup at global route from +7.3
-to +20.8 ps, wirelength 9% lower). The routed ECO judges slew on placement
-estimates and buffers partition pins only, so it would not buffer those 24
-port nets; it needs a buffer on each input port net over the limit on the
-routed extraction, beside the pin at the spine's north end. Then come
-top-drt-6's routed ECO, metal-free ECO, finish and sign-off, and flat
-timing on part-route-5 and it. flat-10, a probe of part-route-5 with top-eco-7, already has no
-copy pin over the slew limit; its func SS setup misses (up to -11.3 ps on
-ls1 inputs into u_part1) are paths that top-eco-7 was repaired for on
-drt-6's views.
+Closed in top-eco-9 (runs/top-eco-9.rst): the top's slew. The routed ECO
+moves the buffer of each input port over 180 ps on the routed extraction
+to the middle of its run, clear of the constant banks
+(flow/spb/port_buffers.tcl), and every top pin then passes (worst 317.5
+ps); the top matches part-route-5's abstract, and DRC and IR pass on it.
 
-The top's routed ECO sessions (flow/spb/eco_shift.tcl, flow/spb/eco.tcl)
-now read the SPEF before and after the SDC, as sign-off does; top-eco-7
-and top-eco-8 ran before that change.
+Open, each in signoff/pending: the top's routing and LVS, 7
+router markers and one short in the crossbar gather of partition 3, left
+when the routed ECO's detailed route stopped after its 17th pass
+(top-drt-6's route of the same floor plan needed 23; the ECO's limit,
+-droute_end_iter 16 in flow/spb/eco.tcl, is the next change); and the top's
+shift-mode hold at FF, -1.8 ps at u_axi/w_strb[1]_reg/D. The shift-mode
+ECO session times both corners in one session, and the SDC then picks the
+ports' reference register by both: on top-drt-6's route it read the
+AXI4-Lite inputs' hold at -91.3 ps (SS) and -54.8 ps (FF), where sign-off,
+one corner to a session, read -35.1 and -38.3 ps on top-vt-8's database.
+It repaired to its own view with 129 buffers in 39 minutes, and the fast
+corner's reference still differs from sign-off's; a session of its own for
+each corner is the next change there.
 
 Weakness known and not yet acted on: the top's sign-off on the partition's
 views does not see the slew that a top net brings into a partition input
@@ -306,10 +308,11 @@ and finds no slew miss inside the copies (runs/top-eco-2.rst). flat-7, on
 drt-6 with top-vt-5, fails as flat-5 did: slew in all four sessions and
 func SS setup by 0.5 ps on the op path, with hold +12.0 ps at SS and +1.4
 ps at FF (runs/top-eco-3.rst). flat-8 (part-route-5 with top-vt-6), flat-9
-(drt-6 with top-eco-8, the top of record) and flat-10 (part-route-5 with
+(drt-6 with top-eco-8, then the top of record) and flat-10 (part-route-5 with
 top-eco-7, a probe) are in runs/part-route-5.rst: flat-9 fails func SS and
 shift SS on slew at 8 top pins and func SS on one port register clock, and
-flat-10 finds no copy pin over the slew limit. It was first run on stand-ins: the partition's clock-tree database
+flat-10 finds no copy pin over the slew limit. flat-11 (part-route-5 with
+top-eco-9) passes all four sessions (runs/top-eco-9.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
