@@ -90,8 +90,8 @@ FAIL, 25 passed; failed: routing, lvs, slack, and electrical, whose one
 item failed because nothing failed under its pending row any more.
 
 - electrical: slew passes at every pin; the worst is 317.5 ps at SS at
-  u_shuffle/u_crossbar/out_data[211]_reg/D. u_part1's load-store input
-  buffers, up to 444.8 ps on top-vt-8, are no longer among the worst.
+  u_shuffle/u_crossbar/out_data[211]_reg/D, so u_part1's load-store input
+  buffers, up to 444.8 ps on top-vt-8, are all under the limit.
 - slack: setup +6.2 (func SS); hold func +25.5 (SS) and +5.0 (FF), shift
   +25.5 (SS) and -1.8 (FF; axi_wstrb[1] to u_axi/w_strb[1]_reg/D, 2 of
   11,076 endpoints, -2.6 in all).

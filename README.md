@@ -35,7 +35,7 @@ metal-free ECO and finish, from the flow at 780f7c8. Its first recorded
 sign-off run ended in SIGNOFF FAIL with 25 checks passed; run again with
 the pending rows rewritten, it ends in SIGNOFF OPEN with 26 passed. Slew passes at every pin
 (worst 317.5 ps at SS; u_part1's load-store input buffers, up to 444.8 ps
-on the probe top-vt-8, are no longer among the worst), and so do setup
+on the probe top-vt-8, are all under the limit), and so do setup
 (+6.2 ps), the macros check against part-route-5's abstract, DRC, IR
 (1.03%) and the clock checks. Three checks miss, each under its pending
 row: routing, with 7 router markers in the shuffle's crossbar gather in the
