@@ -44,7 +44,7 @@ ROUTE_THREADS_spb ?= 12
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := vt_eco
 FINISH_FROM_spb := vt_eco_shift
-VT_FROM_spb ?= eco
+VT_FROM_spb ?= eco_fix
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
@@ -219,6 +219,7 @@ build/$(1)/$(2).spef: build/$(1)/extract_$(2).inputs
 endef
 $(eval $(call block_extract,spb,routed))
 $(eval $(call block_extract,spb,eco))
+$(eval $(call block_extract,spb,eco_fix))
 $(eval $(call block_extract,spb_part,routed))
 
 # PARTITION METAL-FREE ECO
@@ -272,6 +273,21 @@ build/spb/eco_shift.odb: build/spb/eco_shift.inputs
 	@mv $@.tmp $@
 
 build/spb/eco_shift_nets.txt: build/spb/eco_shift.odb
+
+# TOP ECO, CLOSING SESSION
+# Shift-mode hold at FF, timed with that corner alone, and a detailed route
+# from the routed ECO's wires until its markers are gone (flow/spb/eco_fix.tcl).
+build/spb/eco_fix.inputs: build/spb/eco.odb build/spb/eco.spef FORCE
+	$(call inputs,build/spb/eco.odb build/spb/eco.spef build/spb/reports/eco_drc.rpt $(call cts_scripts,spb) \
+	  flow/spb/eco_fix.tcl flow/spb/eco_common.tcl flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) \
+	  $(VIEW_FILES_spb))
+
+build/spb/eco_fix.odb: build/spb/eco_fix.inputs
+	$(call run,eco_fix,env THREADS=$(ROUTE_THREADS_spb) SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/eco_fix.tcl)
+	@mv $@.tmp $@
+
+.PHONY: eco-fix-spb
+eco-fix-spb: build/spb/eco_fix.odb
 
 # TOP HOLD
 # Hold from core_clk into axi_clk is repaired with one corner loaded a
