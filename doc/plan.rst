@@ -210,6 +210,14 @@ the two east partitions MY, so one pin plan serves all four.
   slew at SS); the top's routed ECO moves the buffer of every input port
   over 180 ps on the routed extraction to the middle of its run, clear of
   the banks (flow/spb/port_buffers.tcl), here just above them.
+- The spine's middle, east of the constant banks (x 174 to 181 um, y 119
+  to 150 um), is the top's densest routing: partition 3's crossbar gather
+  meets the root nets of the staging slots' gated clocks there, which keep
+  the tree's double-spacing rule. Every marker that the routed ECO's 17
+  passes left lay there (9, top-eco-9), and the last one to clear, in the
+  ECO's closing session, was an M4 spacing between VDD and
+  clknet_0_u_shuffle/u_staging/slot_clock[4] (top-eco-10, 0 after 22
+  passes).
 - The 907 north pins keep their order on a span of 181.4 um centred on the
   spine (0.2 um apiece, from 80.2 to 261.6 um), alternating M5 and M7. The
   partitions leave no row and no horizontal track below M7, so a pin's wire

@@ -37,10 +37,12 @@ ROUTE_THREADS_spb ?= 12
 # (part-route-4), and the ECO's 48 swaps signed off (part-route-5). The top
 # finishes from its metal-free ECO (flow/spb/vt_eco.tcl,
 # flow/spb/vt_eco_shift.tcl), which swaps threshold flavours on the database
-# that VT_FROM_spb names: by default the full ECO with partition pin buffers
-# and a route of its own (eco, flow/spb/eco.tcl), whose third complete route
-# (top-eco-7) left no router marker, or with VT_FROM_spb=routed the route
-# stage's (top-vt-6).
+# that VT_FROM_spb names: by default the ECO's closing session (eco_fix,
+# flow/spb/eco_fix.tcl), which repairs shift-mode hold at FF and routes on
+# from the full ECO's wires (eco, flow/spb/eco.tcl, partition pin buffers
+# and a route of its own) until no marker is left (top-eco-10); VT_FROM_spb=eco
+# names the full ECO itself, and VT_FROM_spb=routed the route stage's
+# database (top-vt-6).
 # FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
 FINISH_FROM_spb_part := vt_eco
 FINISH_FROM_spb := vt_eco_shift
