@@ -779,3 +779,23 @@ estimate.
      - slew: no pin over its limit at either level; every port register clock within its bound
      - part-route-5 and top-eco-9 sign-off outputs
      - top-eco-9.rst
+   * - top-eco-10
+     - spb
+     - the flow at f16dbde from top-eco-9's routed ECO: closing session (34 shift-mode hold buffers at FF, detailed route of 22 passes from the ECO's wires, 2 h), metal-free ECO, finish; sign-off runs (recorded): SIGNOFF FAIL, 26 passed, on top-eco-9's pending rows alone, then with them removed SIGNOFF PASS, 29 passed
+     - +6.4 (func, SS)
+     - 0
+     - +3.4 (shift, FF; axi_wvalid into u_axi/w_held_reg); func +25.8 SS, +6.3 FF
+     - 0 (incremental global route)
+     - 0 router markers, 0 opens, 0 shorts; DRC, LVS, macros and IR pass; slew passes (worst 317.4 ps)
+     - 27,209 cells, 4,228.7 um2; 361,113 um of wire; power 104.8 mW (estimate)
+     - top-eco-10.rst
+   * - flat-12
+     - spb with four spb_part
+     - flat timing on part-route-5 and top-eco-10 (`make check-flat-timing`): 4 of 4 pass
+     - +6.4 (func, SS)
+     - 0
+     - func +24.6 (SS), +0.6 (FF); shift +24.6 (SS), +0.6 (FF)
+     - n/a
+     - slew: no pin over its limit at either level; every port register clock within its bound
+     - part-route-5 and top-eco-10 sign-off outputs
+     - top-eco-10.rst

@@ -1,19 +1,19 @@
 name,figure,value
 spb,bench_shuffle_latency_cycles,13
 spb,bench_warp_instr_per_kcycle,250
-spb,cell_area_um2,4226.25
+spb,cell_area_um2,4228.72
 spb,core_area_um2,86471.5
 spb,die_area_um2,87759.9
 spb,excepted_endpoints,12
 spb,exceptions,4
-spb,hold_slack_ns,-0.001791
+spb,hold_slack_ns,0.003398
 spb,max_delays_ns,1.111
 spb,period_ns,1.111
-spb,power_mw,104.758
-spb,setup_slack_ns,0.006156
+spb,power_mw,104.766
+spb,setup_slack_ns,0.006356
 spb,synth_cells,23764
 spb,timed_endpoints,22986
-spb,wire_length_um,361039
+spb,wire_length_um,361113
 spb_part,bench_shuffle_latency_cycles,13
 spb_part,bench_warp_instr_per_kcycle,250
 spb_part,cell_area_um2,5893.19

@@ -92,7 +92,7 @@ Iterations 0 and 1 took 44 minutes and left 6,605 router markers, against
 6,999 after the same iterations at 0.25. Finish then ran with
 ``FINISH_FROM=routed_dirty``, without the ECO, and placed fillers of all
 three flavours (112,648 R, 54,629 L, 412 SL). Its layout picture was
-runs/spb_layout.png, which now shows top-eco-9 (runs/top-eco-9.rst).
+runs/spb_layout.png, which now shows top-eco-10 (runs/top-eco-10.rst).
 
 Sign-off run of top-drt-1
 -------------------------

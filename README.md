@@ -10,13 +10,14 @@ collectors and a load-store port to its L1 neighbor.
 
 ![partition layout, part-route-5](runs/spb_part_layout.png)
 
-![top layout, top-eco-9, on part-route-5](runs/spb_layout.png)
+![top layout, top-eco-10, on part-route-5](runs/spb_layout.png)
 
-**Status: the partition is signed off; the top is not.** RTL freeze is
-declared from commit a603faf on: later RTL changes need a reason from a
-report, a review or a failing test (438767e, the crossbar's gathers, came
-from the top's global-route overflow). The die of each level is given in
-doc/plan.rst, "Sizes at RTL freeze".
+**Status: both levels are signed off (SIGNOFF PASS): the partition in
+part-route-5, the top in top-eco-10, with flat timing over both passing
+(flat-12).** RTL freeze is declared from commit a603faf on: later RTL
+changes need a reason from a report, a review or a failing test (438767e,
+the crossbar's gathers, came from the top's global-route overflow). The die
+of each level is given in doc/plan.rst, "Sizes at RTL freeze".
 
 The partition's flow now moves its port buffers beside their pins, repairs
 slew 30% under the limit and finishes from a metal-free ECO that swaps
@@ -26,65 +27,62 @@ runs/part-route-5.rst): setup +3.6 ps, hold +0.6 ps, worst slew 248.7 ps,
 0 router markers, DRC and LVS clean. Its views carry its on-chip variation
 at its inputs (runs/top-eco-3.rst).
 
-The top of record is now top-eco-9 (runs/top-eco-9.rst), the top's whole
+The top of record is top-eco-10 (runs/top-eco-10.rst), the top's whole
 flow on part-route-5's views: top-drt-6's floor plan, placement and route
 (runs/top-drt-6.rst, north pins on a span centred on the spine, doc/plan.rst,
-"Floorplan"), then the routed ECO, which now also moves the buffer of each
-long input port to the middle of its run (flow/spb/port_buffers.tcl), the
-metal-free ECO and finish, from the flow at 780f7c8. Its first recorded
-sign-off run ended in SIGNOFF FAIL with 25 checks passed; run again with
-the pending rows rewritten, it ends in SIGNOFF OPEN with 26 passed. Slew passes at every pin
-(worst 317.5 ps at SS; u_part1's load-store input buffers, up to 444.8 ps
-on the probe top-vt-8, are all under the limit), and so do setup
-(+6.2 ps), the macros check against part-route-5's abstract, DRC, IR
-(1.03%) and the clock checks. Three checks miss, each under its pending
-row: routing, with 7 router markers in the shuffle's crossbar gather in the
-spine's middle, where the routed ECO's detailed route stopped after its
-17th pass (44 markers from the 14th to the 16th, 9 after the 17th); LVS,
-with that gather's one short; and hold in shift mode at FF, -1.8 ps at
-u_axi/w_strb[1]_reg/D. The first run's fourth failed check, electrical,
-failed on the old slew row with nothing left under it; that row is gone. top-eco-8, the previous top of
-record, was built on drt-6's abstract and no longer matches the partition
-of record.
+"Floorplan"), the routed ECO of top-eco-9 (runs/top-eco-9.rst, with the
+long input ports' buffers in the middle of their runs,
+flow/spb/port_buffers.tcl), then the ECO's closing session
+(flow/spb/eco_fix.tcl, from f16dbde), the metal-free ECO and finish. The
+closing session repairs shift-mode hold at FF with that corner alone
+loaded, as sign-off times it (34 buffers), and routes on from the routed
+ECO's wires: its 22 passes took the 9 markers that the routed ECO's 17
+passes had left to 0, in 2 hours. Its first recorded sign-off run, with
+top-eco-9's pending rows still in place, ended in SIGNOFF FAIL with 26
+checks passed, failing routing, LVS and slack only on those rows, under
+which nothing failed any more; with the rows removed, the second recorded
+run ends in SIGNOFF PASS. Setup +6.4 ps at SS, hold +25.8 ps (SS) and
++3.4 ps (FF, shift mode) at worst, 0 router markers, 0 opens and shorts,
+worst slew 317.4 ps, DRC, macros (part-route-5's abstract), IR (1.03%) and
+the clock checks pass.
 
-Flat timing on part-route-5 and top-eco-9 (flat-11, `make
-check-flat-timing`) passes all four sessions: setup +6.2 ps at SS, hold
+Flat timing on part-route-5 and top-eco-10 (flat-12, `make
+check-flat-timing`) passes all four sessions: setup +6.4 ps at SS, hold
 +24.6 ps at SS and +0.6 ps at FF in both modes, no pin over its slew limit
 in the top or any partition copy, and every port register's clock within
-its bound. Flat, the shift-mode hold at FF that sign-off reads at -1.8 ps
-on the partitions' views passes; its pending row stays, since sign-off's
-slack check is the judge.
+its bound.
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. part-route-5 is
 the partition's flow and sign-off run as committed (runs/part-route-5.rst).
-top-eco-9 is the top's latest sign-off run, its whole flow on
-part-route-5's views (runs/top-drt-6.rst, runs/top-eco-9.rst). flat-11 is
-flat timing on part-route-5 and top-eco-9. Slack and power that involve an SRAM rest on the typical-only
+top-eco-10 is the top's latest sign-off run, its whole flow on
+part-route-5's views (runs/top-drt-6.rst, runs/top-eco-9.rst,
+runs/top-eco-10.rst). flat-12 is flat timing on part-route-5 and
+top-eco-10. Slack and power that involve an SRAM rest on the typical-only
 fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.2 ps (u_shuffle/out_beat[0]_reg to u_modes/following_entry[7]_reg) | part-route-5, top-eco-9 | met |
-| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +25.5 ps SS, +5.0 ps FF, shift +25.5 ps SS, -1.8 ps FF (axi_wstrb[1] to u_axi/w_strb[1]_reg, 2 endpoints) | part-route-5, top-eco-9 | met at the partition, open at the top |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-9 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.4 ps (u_shuffle/out_beat[0]_reg to u_modes/following_entry[7]_reg) | part-route-5, top-eco-10 | met |
+| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +25.8 ps SS, +6.3 ps FF, shift +25.8 ps SS, +3.4 ps FF (axi_wvalid to u_axi/w_held_reg) | part-route-5, top-eco-10 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-10 | met |
 | port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.4 ps at SS | part-route-5 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.36%, top 1.05% (`make check-targets-*`) | part-route-5, top-eco-9 | met |
+| SLVT share per level | at most 28% | partition 1.36%, top 1.06% (`make check-targets-*`) | part-route-5, top-eco-10 | met |
 | partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | part-route-5 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-9 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-9 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | top-eco-9 | met |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-9 | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-9 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 47.7 ps | part-route-5, top-eco-9 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top passes (worst 317.5 ps, u_shuffle/u_crossbar/out_data[211]_reg/D) | part-route-5, top-eco-9 | met |
-| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS clean; top: DRC passes, 7 router markers and 1 short in the crossbar gather of partition 3 | part-route-5, top-eco-9 | met at the partition, open at the top |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-9 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-11: all four sessions pass; setup +6.2 ps (func SS), hold +24.6 ps SS and +0.6 ps FF in both modes, no pin over its slew limit at either level, every port register clock within its bound (`make check-flat-timing`) | flat-11 | met |
-| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-9 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-10 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-10 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | top-eco-10 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-10 | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-10 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 47.7 ps | part-route-5, top-eco-10 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top passes (worst 317.4 ps, u_shuffle/u_crossbar/out_data[211]_reg/D) | part-route-5, top-eco-10 | met |
+| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS clean; top: 0 router markers, DRC and LVS pass | part-route-5, top-eco-10 | met |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-10 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-12: all four sessions pass; setup +6.4 ps (func SS), hold +24.6 ps SS and +0.6 ps FF in both modes, no pin over its slew limit at either level, every port register clock within its bound (`make check-flat-timing`) | flat-12 | met |
+| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-10 | met |
 | partition cells | planned 26,000 | 35,275 at synthesis | part-route-5 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
@@ -98,8 +96,8 @@ check and the early sign-off runs; the partition from synthesis to GDS and
 hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
 target checks passing; the project's own target checks, flat timing
 script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's, top-eco-8's and top-eco-9's
-final databases).
+(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's, top-eco-8's, top-eco-9's and
+top-eco-10's final databases).
 
 Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
 and both levels' (`make check-ir-levels` passes), and the top's targets
@@ -131,19 +129,22 @@ to the middle of its run, clear of the constant banks
 (flow/spb/port_buffers.tcl), and every top pin then passes (worst 317.5
 ps); the top matches part-route-5's abstract, and DRC and IR pass on it.
 
-Open, each in signoff/pending: the top's routing and LVS, 7
-router markers and one short in the crossbar gather of partition 3, left
-when the routed ECO's detailed route stopped after its 17th pass
-(top-drt-6's route of the same floor plan needed 23; the ECO's limit,
--droute_end_iter 16 in flow/spb/eco.tcl, is the next change); and the top's
-shift-mode hold at FF, -1.8 ps at u_axi/w_strb[1]_reg/D. The shift-mode
-ECO session times both corners in one session, and the SDC then picks the
-ports' reference register by both: on top-drt-6's route it read the
-AXI4-Lite inputs' hold at -91.3 ps (SS) and -54.8 ps (FF), where sign-off,
-one corner to a session, read -35.1 and -38.3 ps on top-vt-8's database.
-It repaired to its own view with 129 buffers in 39 minutes, and the fast
-corner's reference still differs from sign-off's; a session of its own for
-each corner is the next change there.
+Closed in top-eco-10 (runs/top-eco-10.rst): the top's routing and LVS,
+and its shift-mode hold at FF. The ECO's closing session
+(flow/spb/eco_fix.tcl) times shift-mode hold with the fast corner alone, as
+sign-off does, adds 34 hold buffers, and routes on from the routed ECO's
+wires until no marker is left (22 passes, 2 hours); the metal-free ECO's
+clock swaps then take shift-mode hold at FF to +3.4 ps at sign-off.
+signoff/pending is empty, and the top signs off (SIGNOFF PASS).
+
+Open: nothing under signoff/pending. The shift-mode ECO session
+(flow/spb/eco_shift.tcl) still times both corners in one session, so that
+the SDC picks the ports' reference register by both; on top-drt-6's route
+it read the AXI4-Lite inputs' hold at -91.3 ps (SS) and -54.8 ps (FF),
+where sign-off, one corner to a session, read -35.1 and -38.3 ps on
+top-vt-8's database, and it added 129 buffers in 39 minutes. The closing
+session now repairs FF with that corner alone; eco_shift.tcl itself was
+not changed in this run, since a change reruns the whole routed ECO.
 
 Weakness known and not yet acted on: the top's sign-off on the partition's
 views does not see the slew that a top net brings into a partition input
@@ -248,7 +249,8 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
-| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco` by default, or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
+| `make eco-fix-spb` | the routed ECO's closing session (flow/spb/eco_fix.tcl): shift-mode hold at FF with that corner alone loaded, to 5 ps, then a detailed route of at most 24 passes from the routed ECO's wires, with the wires of the new cells', their neighbours' and the routed ECO's marker nets taken off; about two hours at 12 threads (top-eco-10) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco_fix` by default, or `eco` or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads. The top's detailed routes run at 12 threads and the partition's at 8 (`ROUTE_THREADS_spb`, `ROUTE_THREADS_spb_part` in mk/flow.mk), since a route repeats exactly only at the same count |
@@ -312,7 +314,8 @@ ps at FF (runs/top-eco-3.rst). flat-8 (part-route-5 with top-vt-6), flat-9
 top-eco-7, a probe) are in runs/part-route-5.rst: flat-9 fails func SS and
 shift SS on slew at 8 top pins and func SS on one port register clock, and
 flat-10 finds no copy pin over the slew limit. flat-11 (part-route-5 with
-top-eco-9) passes all four sessions (runs/top-eco-9.rst). It was first run on stand-ins: the partition's clock-tree database
+top-eco-9) passes all four sessions (runs/top-eco-9.rst), and so does
+flat-12 (part-route-5 with top-eco-10, runs/top-eco-10.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
