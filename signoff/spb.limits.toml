@@ -59,3 +59,7 @@ min = 250
 [[goal]]
 figure = "bench_shuffle_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 87760
