@@ -35,40 +35,35 @@ ROUTE_THREADS_spb ?= 12
 # metal-free ECO (flow/common/vt_eco.tcl) on its routed database: with its
 # port buffers beside their pins, the route alone missed setup by 4.1 ps
 # (part-route-4), and the ECO's 48 swaps signed off (part-route-5). The top
-# finishes from its metal-free ECO (flow/spb/vt_eco.tcl,
-# flow/spb/vt_eco_shift.tcl), which swaps threshold flavours on the database
-# that VT_FROM_spb names: by default the ECO's closing session (eco_fix,
-# flow/spb/eco_fix.tcl), which repairs shift-mode hold at FF and routes on
-# from the full ECO's wires (eco, flow/spb/eco.tcl, partition pin buffers
-# and a route of its own) until no marker is left (top-eco-10); VT_FROM_spb=eco
-# names the full ECO itself, and VT_FROM_spb=routed the route stage's
-# database (top-vt-6).
-# FINISH_FROM=routed, eco or vt_eco_shift on the command line names one for both.
+# is routed once, with every repair made before the route, and finishes from
+# its metal-free ECO (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl), which
+# swaps threshold flavours on the database that VT_FROM_spb names.
+# FINISH_FROM=routed or vt_eco on the command line names one for both.
 FINISH_FROM_spb_part := vt_eco
 FINISH_FROM_spb := vt_eco_shift
-VT_FROM_spb ?= eco_fix
+VT_FROM_spb ?= routed
 finish_from = $(or $(FINISH_FROM),$(FINISH_FROM_$(1)))
 
 PART_PLACED_ODB := build/spb_part/placed.odb
 
-# The top reads the hardened partition's views, and every top stage reruns
-# when they change.
-# Placement and routing follow the partition's abstract. Its timing views
-# feed the ECO and everything after it, which repair against the latest ones,
-# so that a partition ECO that leaves the abstract alone reruns only those.
-VIEW_TARGET_spb := build/spb_part/views/spb_part.lef
-VIEW_LEF_spb := build/spb_part/views/spb_part.lef
-VIEW_FILES_spb := build/spb_part/views/spb_part.lef $(foreach corner,slow fast typical,build/spb_part/views/spb_part_$(corner).lib)
+# The top is placed and routed on the partition's early views
+# (build/spb_part/early): the abstract of its floor plan and timing views of
+# its global route, so that the top is built while the partition routes.
+# The stages after the route, and sign-off, read the final views, whose
+# abstract must be the early one (HAND-OFF VIEWS below).
+PART_EARLY := build/spb_part/early
+PART_VIEWS := build/spb_part/views
+VIEW_TARGET_spb := $(PART_EARLY)/spb_part.lef $(foreach corner,slow fast typical,$(PART_EARLY)/spb_part_$(corner).lib)
+VIEW_LEF_spb := $(PART_EARLY)/spb_part.lef
+VIEW_PRE_spb := $(VIEW_TARGET_spb)
+VIEW_FILES_spb := $(PART_VIEWS)/spb_part.lef $(foreach corner,slow fast typical,$(PART_VIEWS)/spb_part_$(corner).lib)
+PRE_ENV_spb := env PART_VIEWS=$(PART_EARLY)
+EARLY_CHECK_spb_part := $(PART_EARLY)/spb_part.lef
 TOP_SYNTH_NETLIST := build/spb/synth.v
 
-# The top's ECO buffers its partitions' pins (flow/spb/part_pins.tcl) and
-# its long input ports (flow/spb/port_buffers.tcl),
-# and starts from its shift-mode hold session (TOP ECO below), which hands it
-# the nets to route; it routes the route stage's last markers' nets again.
-ECO_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/port_buffers.tcl flow/spb/eco_common.tcl
-ECO_FROM_spb_part := routed
-ECO_FROM_spb := eco_shift
-ECO_READS_spb := build/spb/eco_shift_nets.txt build/spb/reports/route_drc.rpt build/spb/routed.spef
+# The top's global route buffers its partitions' pins (flow/spb/part_pins.tcl)
+# and its long input ports (flow/spb/port_buffers.tcl).
+GRT_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/port_buffers.tcl flow/spb/eco_common.tcl
 
 # The top's detailed route starts from its hold stage, the partition's from
 # its global route.
@@ -112,53 +107,43 @@ build/$(1)/floorplan.inputs: build/$(1)/synth.v $(VIEW_TARGET_$(1)) FORCE
 	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
-	$$(call run,floorplan,openroad -no_init -exit flow/common/floorplan.tcl)
+	$$(call run,floorplan,$(PRE_ENV_$(1)) openroad -no_init -exit flow/common/floorplan.tcl)
 	@mv $$@.tmp $$@
 
 # PLACEMENT
 build/$(1)/place.inputs: build/$(1)/floorplan.odb FORCE
 	$$(call inputs,build/$(1)/floorplan.odb $(call place_scripts,$(1)) flow/$(1)/setup.tcl \
-	  $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
+	  $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
 
 build/$(1)/placed.odb: build/$(1)/place.inputs
-	$$(call run,place,openroad -no_init -exit $(call stage_script,$(1),place))
+	$$(call run,place,$(PRE_ENV_$(1)) openroad -no_init -exit $(call stage_script,$(1),place))
 	@mv $$@.tmp $$@
 
 # CLOCK TREE
 build/$(1)/cts.inputs: build/$(1)/placed.odb FORCE
 	$$(call inputs,build/$(1)/placed.odb $(call cts_scripts,$(1)) flow/$(1)/setup.tcl \
-	  $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
+	  $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
-	$$(call run,cts,openroad -no_init -exit $(call stage_script,$(1),cts))
+	$$(call run,cts,$(PRE_ENV_$(1)) openroad -no_init -exit $(call stage_script,$(1),cts))
 	@mv $$@.tmp $$@
 
 # GLOBAL ROUTE
 build/$(1)/global_route.inputs: build/$(1)/cts.odb FORCE
 	$$(call inputs,build/$(1)/cts.odb $(call cts_scripts,$(1)) $(call stage_script,$(1),global_route) \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
+	  $(GRT_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
 
 build/$(1)/global_route.odb: build/$(1)/global_route.inputs
-	$$(call run,global_route,openroad -no_init -exit $(call stage_script,$(1),global_route))
+	$$(call run,global_route,$(PRE_ENV_$(1)) openroad -no_init -exit $(call stage_script,$(1),global_route))
 	@mv $$@.tmp $$@
 
 # DETAILED ROUTE
 build/$(1)/route.inputs: build/$(1)/$(ROUTE_FROM_$(1)).odb FORCE
 	$$(call inputs,build/$(1)/$(ROUTE_FROM_$(1)).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),route) \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_LEF_$(1)))
+	  flow/spb/eco_common.tcl flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
 
 build/$(1)/routed.odb: build/$(1)/route.inputs
-	$$(call run,route,env THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),route))
-	@mv $$@.tmp $$@
-
-# ECO
-# Repair on the extracted routed database, then an incremental route.
-build/$(1)/eco.inputs: build/$(1)/$(ECO_FROM_$(1)).odb FORCE
-	$$(call inputs,build/$(1)/$(ECO_FROM_$(1)).odb $(ECO_READS_$(1)) $(call cts_scripts,$(1)) $(call stage_script,$(1),eco) \
-	  $(ECO_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
-
-build/$(1)/eco.odb: build/$(1)/eco.inputs
-	$$(call run,eco,env THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),eco))
+	$$(call run,route,$(or $(PRE_ENV_$(1)),env) THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),route))
 	@mv $$@.tmp $$@
 
 # FILL, DATABASE AND STREAM
@@ -177,27 +162,36 @@ build/$(1)/final/$(1).odb: build/$(1)/finish.inputs
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session with its corner alone, from the
 # SDC without its driving cells, which would otherwise count into every arc.
+# A partition whose top was built on its early views must give the same
+# abstract at the end (EARLY_CHECK below).
 build/$(1)/views.inputs: build/$(1)/final/$(1).odb FORCE
-	$$(call inputs,build/$(1)/final/$(1).odb $(call stage_script,$(1),views) $(call stage_script,$(1),abstract) $(COMMON) \
-	  flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
+	$$(call inputs,build/$(1)/final/$(1).odb build/$(1)/final/$(1).spef $(call stage_script,$(1),views) \
+	  $(call stage_script,$(1),abstract) $(COMMON) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_FILES_$(1)))
 
-build/$(1)/views/$(1).lef: build/$(1)/views.inputs
+build/$(1)/views/constraints.done: build/$(1)/views.inputs
 	@mkdir -p $$(@D)/constraints $$(@D)/logs
 	@for file in constraints/*; do sed '/^set_driving_cell/d' $$$$file > $$(@D)/$$$$file; done
-	$$(call run,views_slow,env CORNER=slow openroad -no_init -exit $(call stage_script,$(1),views))
-	$$(call run,views_fast,env CORNER=fast openroad -no_init -exit $(call stage_script,$(1),views))
-	$$(call run,views_typical,env CORNER=typical openroad -no_init -exit $(call stage_script,$(1),views))
-	$$(call run,abstract,openroad -no_init -exit $(call stage_script,$(1),abstract))
+	@touch $$@
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/views/constraints.done
+	$$(call run,views_$$*,env CORNER=$$* VIEW_DB=build/$(1)/final/$(1).odb VIEW_SPEF=build/$(1)/final/$(1).spef \
+	  VIEW_DIR=$$(@D) openroad -no_init -exit $(call stage_script,$(1),views))
+
+build/$(1)/views/$(1).lef: $(foreach corner,slow fast typical,build/$(1)/views/$(1)_$(corner).lib) $(EARLY_CHECK_$(1))
+	$$(call run,abstract,env ABSTRACT_DB=build/$(1)/final/$(1).odb ABSTRACT_LEF=$$@ \
+	  openroad -no_init -exit $(call stage_script,$(1),abstract))
+	$(if $(EARLY_CHECK_$(1)),@cmp -s $(EARLY_CHECK_$(1)) $$@.tmp || { \
+	  echo "The final abstract differs from the early one ($(EARLY_CHECK_$(1))) that the top was placed and routed on."; \
+	  diff $(EARLY_CHECK_$(1)) $$@.tmp | head -20; exit 1; })
 	@mv $$@.tmp $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) finish-$(1) views-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/placed.odb
 cts-$(1): build/$(1)/cts.odb
 global-route-$(1): build/$(1)/global_route.odb
 route-$(1): build/$(1)/routed.odb
-eco-$(1): build/$(1)/eco.odb
 finish-$(1): build/$(1)/final/$(1).odb
 views-$(1): build/$(1)/views/$(1).lef
 endef
@@ -208,9 +202,8 @@ SHIFT_SDC_spb := constraints/spb_shift.sdc
 
 # EXTRACTION
 # A routed database's SPEF, from a session that writes no database, for the
-# ECO stages (flow/spb/extract.tcl, which the partition's metal-free ECO
-# shares): the top's routed.spef and eco.spef, and the partition's
-# routed.spef.
+# metal-free ECOs (flow/spb/extract.tcl): the top's routed.spef and the
+# partition's.
 define block_extract
 build/$(1)/extract_$(2).inputs: build/$(1)/$(2).odb FORCE
 	$$(call inputs,build/$(1)/$(2).odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
@@ -220,9 +213,40 @@ build/$(1)/$(2).spef: build/$(1)/extract_$(2).inputs
 	@mv $$@.tmp $$@
 endef
 $(eval $(call block_extract,spb,routed))
-$(eval $(call block_extract,spb,eco))
-$(eval $(call block_extract,spb,eco_fix))
 $(eval $(call block_extract,spb_part,routed))
+
+# EARLY PARTITION VIEWS
+# The abstract of the partition's floor plan and timing views of its global
+# route, one corner a session as for the final views.
+$(PART_EARLY)/abstract.inputs: build/spb_part/floorplan.odb FORCE
+	$(call inputs,build/spb_part/floorplan.odb flow/common/abstract.tcl $(COMMON) flow/spb_part/setup.tcl)
+
+$(PART_EARLY)/spb_part.lef: BLOCK := spb_part
+$(PART_EARLY)/spb_part.lef: export BLOCK := spb_part
+$(PART_EARLY)/spb_part.lef: export OUT_DIR := build/spb_part
+$(PART_EARLY)/spb_part.lef: $(PART_EARLY)/abstract.inputs
+	$(call run,abstract,env ABSTRACT_DB=build/spb_part/floorplan.odb ABSTRACT_LEF=$@ \
+	  openroad -no_init -exit flow/common/abstract.tcl)
+	@mv $@.tmp $@
+
+$(PART_EARLY)/inputs: build/spb_part/global_route.odb FORCE
+	$(call inputs,build/spb_part/global_route.odb flow/common/views.tcl flow/common/view_margins.tcl $(COMMON) \
+	  flow/spb_part/setup.tcl $(call constraint_files,spb_part))
+
+$(PART_EARLY)/constraints.done: $(PART_EARLY)/inputs
+	@mkdir -p $(@D)/constraints $(@D)/logs
+	@for file in constraints/*; do sed '/^set_driving_cell/d' $$file > $(@D)/$$file; done
+	@touch $@
+
+$(PART_EARLY)/spb_part_%.lib: export BLOCK := spb_part
+$(PART_EARLY)/spb_part_%.lib: export OUT_DIR := build/spb_part
+$(PART_EARLY)/spb_part_%.lib: export SDC := $(call design_sdc,spb_part)
+$(PART_EARLY)/spb_part_%.lib: $(PART_EARLY)/constraints.done
+	$(call run,views_$*,env CORNER=$* VIEW_DB=build/spb_part/global_route.odb VIEW_SPEF= VIEW_DIR=$(@D) \
+	  openroad -no_init -exit flow/common/views.tcl)
+
+.PHONY: early-views-spb_part
+early-views-spb_part: $(VIEW_TARGET_spb)
 
 # PARTITION METAL-FREE ECO
 # Threshold flavour swaps on the partition's routed database, with no cell
@@ -262,47 +286,27 @@ build/spb/vt_eco_shift.odb: build/spb/vt_eco_shift.inputs
 .PHONY: vt-eco-spb
 vt-eco-spb: build/spb/vt_eco_shift.odb
 
-# TOP ECO
-# Hold in shift mode is repaired on the routed database with the shift SDC
-# loaded, ahead of the functional ECO, which routes both sessions' changes
-# (flow/spb/eco_shift.tcl).
-build/spb/eco_shift.inputs: build/spb/routed.odb build/spb/routed.spef FORCE
-	$(call inputs,build/spb/routed.odb build/spb/routed.spef $(call cts_scripts,spb) flow/spb/eco_shift.tcl flow/spb/eco_common.tcl \
-	  flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_FILES_spb))
-
-build/spb/eco_shift.odb: build/spb/eco_shift.inputs
-	$(call run,eco_shift,env SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/eco_shift.tcl)
-	@mv $@.tmp $@
-
-build/spb/eco_shift_nets.txt: build/spb/eco_shift.odb
-
-# TOP ECO, CLOSING SESSION
-# Shift-mode hold at FF, timed with that corner alone, and a detailed route
-# from the routed ECO's wires until its markers are gone (flow/spb/eco_fix.tcl).
-build/spb/eco_fix.inputs: build/spb/eco.odb build/spb/eco.spef FORCE
-	$(call inputs,build/spb/eco.odb build/spb/eco.spef build/spb/reports/eco_drc.rpt $(call cts_scripts,spb) \
-	  flow/spb/eco_fix.tcl flow/spb/eco_common.tcl flow/spb/setup.tcl $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) \
-	  $(VIEW_FILES_spb))
-
-build/spb/eco_fix.odb: build/spb/eco_fix.inputs
-	$(call run,eco_fix,env THREADS=$(ROUTE_THREADS_spb) SHIFT_SDC=$(SHIFT_SDC_spb) openroad -no_init -exit flow/spb/eco_fix.tcl)
-	@mv $@.tmp $@
-
-.PHONY: eco-fix-spb
-eco-fix-spb: build/spb/eco_fix.odb
-
 # TOP HOLD
-# Hold from core_clk into axi_clk is repaired with one corner loaded a
-# session, slow first, on the global route (flow/spb/setup.tcl).
+# Hold is repaired with one corner loaded a session, as sign-off times it,
+# on the global route (flow/spb/hold.tcl): the functional mode at SS with
+# slew and setup, then at FF, then shift mode at SS and at FF.
+HOLD_SESSIONS := func_slow func_fast shift_slow shift_fast
 build/spb/hold.inputs: build/spb/global_route.odb FORCE
-	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl \
-	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
+	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl flow/spb/eco_common.tcl \
+	  flow/spb/setup.tcl $(call constraint_files,spb) $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_PRE_spb))
 
 build/spb/hold.odb: build/spb/hold.inputs
-	$(call run,hold_slow,env CORNER=slow HOLD_FROM=build/spb/global_route.odb HOLD_TO=build/spb/hold_slow.odb \
-	  openroad -no_init -exit flow/spb/hold.tcl)
-	$(call run,hold_fast,env CORNER=fast HOLD_FROM=build/spb/hold_slow.odb HOLD_TO=$@.tmp \
-	  openroad -no_init -exit flow/spb/hold.tcl)
+	@from=build/spb/global_route.odb; \
+	for session in $(HOLD_SESSIONS); do \
+	  echo "hold_$$session spb"; \
+	  /usr/bin/time -f "hold_$$session spb: %e s, %M kB" -o $(@D)/logs/hold_$$session.time \
+	    $(PRE_ENV_spb) MODE=$${session%_*} CORNER=$${session#*_} SHIFT_SDC=$(SHIFT_SDC_spb) HOLD_FROM=$$from \
+	    HOLD_TO=build/spb/hold_$$session.odb openroad -no_init -exit flow/spb/hold.tcl \
+	    > $(@D)/logs/hold_$$session.log 2>&1 || { tail -25 $(@D)/logs/hold_$$session.log; exit 1; }; \
+	  cat $(@D)/logs/hold_$$session.time; \
+	  from=build/spb/hold_$$session.odb; \
+	done; \
+	cp $$from $@.tmp
 	@mv $@.tmp $@
 
 .PHONY: hold-spb

@@ -6,13 +6,22 @@ set corners [list $corner]
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-read_db $out_dir/final/$design.odb
+# The final database's views are written with its extraction. The early
+# views, on which the top is placed and routed while the partition routes,
+# come from the global route with its parasitics.
+set view_dir $::env(VIEW_DIR)
+read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
-read_constraints [lmap file $::env(SDC) { file join $out_dir views $file }]
+read_constraints [lmap file $::env(SDC) { file join $view_dir $file }]
 source flow/common/scan_timing.tcl
-read_spef $out_dir/final/$design.spef
+if { $::env(VIEW_SPEF) ne "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+}
 
-set lib $out_dir/views/${design}_$corner.lib
+set lib $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib.model
 
 # ON-CHIP VARIATION AT THE INPUTS

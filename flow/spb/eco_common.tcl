@@ -1,6 +1,3 @@
-# Procedures that the top's two ECO sessions share (flow/spb/eco_shift.tcl,
-# flow/spb/eco.tcl).
-
 # PARASITICS
 # The extraction is read for each corner, as in the finish stage. Straight
 # from extract_parasitics, with both corners loaded, the routed database of

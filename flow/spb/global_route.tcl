@@ -2,8 +2,8 @@
 # (flow/spb/setup.tcl), and no hold repair: each hold buffer made the
 # incremental route look for the nets near every congested spot again
 # (FastRouteCore::findNetsNearPosition), and the first round's hold pass had
-# not ended after 35 minutes (top-grt-1). The clock tree stage repairs hold,
-# and the ECO repairs what routing leaves.
+# not ended after 35 minutes (top-grt-1). The clock tree stage and the hold
+# stage (flow/spb/hold.tcl) repair hold.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -33,6 +33,28 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_initial
+
+# PARTITION PINS AND LONG INPUT PORTS
+# Buffers at the partitions' slow pins (flow/spb/part_pins.tcl) and on the
+# long runs of the north input ports (flow/spb/port_buffers.tcl), picked on
+# the global route's parasitics. The routed ECO picked them on the routed
+# extraction from 200 ps at the pins and 180 ps at the ports, and the
+# partition's routed slews read up to 1.36 times their global route
+# estimates (part-route-5), so the targets here are those over 1.25.
+source flow/spb/eco_common.tcl
+source flow/spb/part_pins.tcl
+source flow/spb/port_buffers.tcl
+set long_inputs [long_input_ports $long_port_target]
+set block [ord::get_db_block]
+set before [record_cells $block]
+global_route -start_incremental
+buffer_partition_outputs $part_pin_target BUFx4_ASAP7_75t_R
+buffer_partition_inputs $part_pin_target BUFx4_ASAP7_75t_R
+buffer_long_inputs $long_inputs BUFx4_ASAP7_75t_R 3.0
+legalize_changed $block $before $far_displacement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route_buffered
 
 # REPAIR
 # Nets that the repair touches are routed again when the round ends, and some

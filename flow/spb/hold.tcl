@@ -3,18 +3,33 @@ source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 set corners $::env(CORNER)
+set mode $::env(MODE)
+set session ${mode}_$corners
 source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
 # With one corner loaded, axi_clk's latency is that corner's alone, so its
-# holds from core_clk are timed here as sign-off times them. The slow corner
-# runs first, on the global route, and the fast one on its result.
+# holds from core_clk are timed here as sign-off times them, and the SDC
+# picks the ports' reference register by the mean clock arrival at this
+# corner alone (/opt/signoff/sdc.tcl), as sign-off's session does.
+#
+# In shift mode the AXI4-Lite inputs count from core_clk's mean arrival,
+# which reaches its registers earlier than axi_clk's, and top-drt-4 missed
+# hold there by 38.1 ps at SS and 13.0 ps at FF (axi_araddr to
+# u_axi/ar_word). scan_en is left free in that mode: OpenSTA passes no clock
+# edge through a clock gate whose test enable is held at 1, and every
+# register behind one, those of u_axi among them, would go untimed.
 read_db $::env(HOLD_FROM)
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-source flow/common/scan_timing.tcl
-top_flow_timing 1
+if { $mode eq "shift" } {
+  read_constraints $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_constraints $::env(SDC)
+  source flow/common/scan_timing.tcl
+  top_flow_timing 1
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -22,31 +37,33 @@ set far_displacement {160 130}
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${corners}_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${session}_congestion.rpt
 estimate_parasitics -global_routing
-report_stage hold_${corners}_initial
+report_stage hold_${session}_initial
 
 # REPAIR
-# The slow session repairs slew and setup too. With both corners loaded the
-# shuffle's worst path read +5.9 ps, and with the slow corner alone -4.5 ps,
-# as sign-off read -0.8 ps on the same path in top-drt-1.
+# The functional session at SS repairs slew and setup too. With both corners
+# loaded the shuffle's worst path read +5.9 ps, and with the slow corner
+# alone -4.5 ps, as sign-off read -0.8 ps on the same path in top-drt-1.
 global_route -start_incremental
-if { $corners == "slow" } {
+if { $session eq "func_slow" } {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 detailed_placement -max_displacement $far_displacement
-global_route -end_incremental -congestion_report_file $reports/hold_${corners}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
 estimate_parasitics -global_routing
 check_placement
 global_connect
 
 # CHECKS
-check_constraints
+if { $mode eq "func" } {
+  check_constraints
+}
 check_supplies
 
 # REPORTS
 report_design_area
-report_stage hold_${corners}
+report_stage hold_${session}
 write_db $::env(HOLD_TO)

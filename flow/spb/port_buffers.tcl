@@ -6,16 +6,15 @@
 # each north pin drove the whole run down the spine, about 175 um: on
 # top-drt-6's routed extraction ls1_in_tag[5] reached 444.8 ps at its
 # buffer input261/A (5.52 kOhm and 36.1 fF of wire), and sign-off's slew
-# check failed at 24 such pins (top-vt-8). The ECO's repair_design judges
-# nets on placement estimates, which read these straight spine runs low,
-# and buffers nothing there. A stronger driver at the pin does not help
+# check failed at 24 such pins (top-vt-8). repair_design on placement
+# estimates reads these straight spine runs low, and buffers nothing there. A stronger driver at the pin does not help
 # much: with a BUFx24 there instead of the BUFx4 that the SDC names,
 # input261/A still read 382.3 ps on that extraction. The wire has to be cut.
 #
-# Each input port whose slowest load on the routed extraction is over the
-# target is picked before any repair (long_input_ports); after the repairs
-# (buffer_long_inputs) its buffer moves to the middle of its run, so that
-# the port and the buffer each drive about half of it.
+# Each input port whose slowest load is over the target on the global
+# route's parasitics is picked first (long_input_ports), and its buffer
+# then moves to the middle of its run (buffer_long_inputs), so that the
+# port and the buffer each drive about half of it.
 # long_input_ports TARGET_PS: {port slew} for each input port on a signal
 # net whose slowest load is over the target on the timer's parasitics.
 proc long_input_ports { target } {

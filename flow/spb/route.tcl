@@ -15,6 +15,29 @@ read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
 top_flow_timing
 
+# GUIDES
+# The detailed route routes no net without guides and reports nothing, and
+# sign-off then finds the net open (top-eco-5). A net whose guides run over
+# 200 um beyond the half perimeter of its pins is a detour round the die's
+# edges (top-eco-6: 63 nets, 270 to 374 um beyond theirs, and setup missed
+# by 792 ps there) and is not routed either (flow/spb/eco_common.tcl).
+source flow/spb/eco_common.tcl
+set block [ord::get_db_block]
+set unguided {}
+foreach net [$block getNets] {
+  set pins [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+  if { ![$net isSpecial] && $pins >= 2 && [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
+  }
+}
+if { [llength $unguided] } {
+  utl::error FLW 607 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
+set detours [detoured_nets $block 200.0]
+if { [dict size $detours] } {
+  utl::error FLW 609 "[dict size $detours] nets have guides over 200 um beyond their pins: [lrange [dict keys $detours] 0 9]"
+}
+
 # DETAILED ROUTE
 # The route stops after 24 passes: in top-drt-3 the passes after the sixteenth
 # cleared no marker and took 15 to 28 minutes each. A marker report is written

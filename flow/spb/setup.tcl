@@ -9,11 +9,17 @@ set keep_hierarchy_min_cost 0
 set synth_flatten {}
 
 # PARTITION VIEWS
-lappend macro_lefs build/spb_part/views/spb_part.lef
+# The stages up to the detailed route read the partition's early views
+# (PART_VIEWS, mk/flow.mk), and the later ones its final views.
+set part_views build/spb_part/views
+if { [info exists ::env(PART_VIEWS)] } {
+  set part_views $::env(PART_VIEWS)
+}
+lappend macro_lefs $part_views/spb_part.lef
 set block_libs [dict create \
-  slow build/spb_part/views/spb_part_slow.lib \
-  fast build/spb_part/views/spb_part_fast.lib \
-  typical build/spb_part/views/spb_part_typical.lib]
+  slow $part_views/spb_part_slow.lib \
+  fast $part_views/spb_part_fast.lib \
+  typical $part_views/spb_part_typical.lib]
 set block_gds [list build/spb_part/final/spb_part.gds]
 
 # FLOOR PLAN
@@ -60,12 +66,17 @@ set sram_clock_pin clk
 set leaf_reach 30.0
 
 # TIMING REPAIR
-# Repaired nets detour once they are routed again, so slew is repaired 20%
-# under the limit, as in the partition. Without it, 571 pins of top-drt-1 were
-# over 320 ps at SS.
+# Routed slews read up to 1.36 times their global route estimates in the
+# partition (part-route-5), so slew is repaired 30% under the limit, as
+# there. Without a margin, 571 pins of top-drt-1 were over 320 ps at SS.
+# The pin and port targets are the global route's slews at which the
+# partition pins and the long input ports get a buffer of their own
+# (flow/spb/global_route.tcl).
 set setup_margin 5
 set hold_margin 8
-set slew_margin 20
+set slew_margin 30
+set part_pin_target 160.0
+set long_port_target 145.0
 
 # FLOW-ONLY TIMING
 # The stage scripts call this after flow/common/scan_timing.tcl, every time
