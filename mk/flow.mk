@@ -25,11 +25,12 @@ place_scripts = $(COMMON) $(call stage_script,$(1),place) flow/common/scan.tcl f
 cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl flow/common/scan_timing.tcl
 
 # Detailed routing is the one long run, so it takes more threads, pinned per
-# block since a route repeats exactly only at the same count: the partition's
-# records were routed at 8, and the top's from top-drt-5 on at 12, which
-# leaves this machine's 15 cores a little room beside one run.
-ROUTE_THREADS_spb_part ?= 8
-ROUTE_THREADS_spb ?= 12
+# block since a route repeats exactly only at the same count. `make signoff`
+# routes the partition beside the top's stages and the top's route, so the
+# two routes share this machine's 15 cores: 6 for the partition, whose route
+# ends well before the top's, and 9 for the top.
+ROUTE_THREADS_spb_part ?= 6
+ROUTE_THREADS_spb ?= 9
 
 # The stage that each block finishes from. The partition finishes from its
 # metal-free ECO (flow/common/vt_eco.tcl) on its routed database: with its
