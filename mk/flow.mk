@@ -65,6 +65,7 @@ TOP_SYNTH_NETLIST := build/spb/synth.v
 # The top's global route buffers its partitions' pins (flow/spb/part_pins.tcl)
 # and its long input ports (flow/spb/port_buffers.tcl).
 GRT_SCRIPTS_spb := flow/spb/part_pins.tcl flow/spb/port_buffers.tcl flow/spb/eco_common.tcl
+ROUTE_SCRIPTS_spb := flow/spb/eco_common.tcl
 
 # The top's detailed route starts from its hold stage, the partition's from
 # its global route.
@@ -141,7 +142,7 @@ build/$(1)/global_route.odb: build/$(1)/global_route.inputs
 # DETAILED ROUTE
 build/$(1)/route.inputs: build/$(1)/$(ROUTE_FROM_$(1)).odb FORCE
 	$$(call inputs,build/$(1)/$(ROUTE_FROM_$(1)).odb $(call cts_scripts,$(1)) $(call stage_script,$(1),route) \
-	  flow/spb/eco_common.tcl flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
+	  $(ROUTE_SCRIPTS_$(1)) flow/$(1)/setup.tcl $(call constraint_files,$(1)) $(VIEW_PRE_$(1)))
 
 build/$(1)/routed.odb: build/$(1)/route.inputs
 	$$(call run,route,$(or $(PRE_ENV_$(1)),env) THREADS=$(ROUTE_THREADS_$(1)) openroad -no_init -exit $(call stage_script,$(1),route))
@@ -266,7 +267,7 @@ vt-eco-spb_part: build/spb_part/vt_eco.odb
 # TOP METAL-FREE ECO
 # Threshold flavour swaps on the database that VT_FROM_spb names, with no
 # cell added or moved (flow/spb/vt_eco.tcl).
-build/spb/vt_eco.inputs: build/spb/$(VT_FROM_spb).odb build/spb/$(VT_FROM_spb).spef FORCE
+build/spb/vt_eco.inputs: build/spb/$(VT_FROM_spb).odb build/spb/$(VT_FROM_spb).spef $(VIEW_FILES_spb) FORCE
 	$(call inputs,build/spb/$(VT_FROM_spb).odb build/spb/$(VT_FROM_spb).spef $(call cts_scripts,spb) flow/spb/vt_eco.tcl flow/spb/eco_common.tcl \
 	  flow/spb/setup.tcl $(call constraint_files,spb) $(VIEW_FILES_spb))
 

@@ -31,33 +31,88 @@ signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
 
 # MAKE SIGNOFF
-# Every level is built to GDS, the ECO included, and each sign-off run and
-# project check follows. Each step runs even when an earlier one failed, and
-# the summary counts them. The top's steps take the partition's views as they
-# stand, so that a failed partition is not built a second time.
+# Both levels are built to GDS in one make, which routes the partition beside
+# the top's stages (the top is placed and routed on the partition's early
+# views, mk/flow.mk), and each sign-off run and project check starts once
+# what it reads is built. The steps of a level follow one another, so that
+# the threads in use stay within the 15 cores: the partition's route (6
+# threads), then its sign-off run (6) and checks, beside the top's stages (4)
+# and route (9); the top's sign-off run then takes 12, and the last checks
+# one each. A failed step leaves the others running (make -k), and the
+# summary lists every step as passed, FAILED or not run, with each stage's
+# time.
 SIGNOFF_LOGS := build/make_signoff
-SIGNOFF_STEPS := views-spb_part signoff-run-spb_part finish-spb signoff-run-spb \
-  check-flat-timing check-scan-spb_part check-scan-spb check-xprop \
-  check-targets-spb_part check-targets-spb check-ir-levels
+SIGNOFF_JOBS_spb_part ?= 6
+SIGNOFF_JOBS_spb ?= 12
+SIGNOFF_MAKE_JOBS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := build-spb_part signoff-run-spb_part check-scan-spb_part check-targets-spb_part \
+  build-spb signoff-run-spb check-scan-spb check-targets-spb check-flat-timing check-ir-levels check-xprop
 
-.PHONY: signoff
+# $(call signoff_step,STEP,COMMAND) runs one step with its log and writes
+# its state and verdict line; it never fails, so that the level's next step
+# runs.
+define signoff_step
+	@echo "=== $(1) started $$(date -u +%H:%M:%S)"
+	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then state=passed; else state=FAILED; fi; \
+	verdict=$$(grep -E '^(SIGNOFF [A-Z]+|FLAT TIMING|SCAN|TARGET CHECK|IR LEVELS|XPROP) ' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
+	echo "$$state $$verdict" > $@; \
+	echo "=== $(1) $$state $$(date -u +%H:%M:%S) $$verdict"
+endef
+
+$(SIGNOFF_LOGS)/build-spb_part.status: build/spb_part/views/spb_part.lef
+	@echo "passed" > $@
+
+$(SIGNOFF_LOGS)/build-spb.status: build/spb/final/spb.odb
+	@echo "passed" > $@
+
+$(SIGNOFF_LOGS)/signoff-run-spb_part.status: $(SIGNOFF_LOGS)/build-spb_part.status
+	$(call signoff_step,signoff-run-spb_part,signoff run signoff/spb_part.toml -j $(SIGNOFF_JOBS_spb_part) --out build/signoff/spb_part $(SIGNOFF_ARGS))
+
+$(SIGNOFF_LOGS)/check-scan-spb_part.status: $(SIGNOFF_LOGS)/signoff-run-spb_part.status
+	$(call signoff_step,check-scan-spb_part,$(MAKE) --no-print-directory check-scan-spb_part SCAN_DB=build/spb_part/final/spb_part.odb)
+
+$(SIGNOFF_LOGS)/check-targets-spb_part.status: $(SIGNOFF_LOGS)/check-scan-spb_part.status
+	$(call signoff_step,check-targets-spb_part,$(MAKE) --no-print-directory check-targets-spb_part)
+
+# The top's sign-off run reads the partition's for its levels and power.
+$(SIGNOFF_LOGS)/signoff-run-spb.status: $(SIGNOFF_LOGS)/build-spb.status $(SIGNOFF_LOGS)/check-targets-spb_part.status
+	$(call signoff_step,signoff-run-spb,signoff run signoff/spb.toml -j $(SIGNOFF_JOBS_spb) --out build/signoff/spb $(SIGNOFF_ARGS))
+
+$(SIGNOFF_LOGS)/check-scan-spb.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
+	$(call signoff_step,check-scan-spb,$(MAKE) --no-print-directory check-scan-spb SCAN_DB=build/spb/final/spb.odb)
+
+$(SIGNOFF_LOGS)/check-targets-spb.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
+	$(call signoff_step,check-targets-spb,$(MAKE) --no-print-directory check-targets-spb)
+
+$(SIGNOFF_LOGS)/check-flat-timing.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
+	$(call signoff_step,check-flat-timing,$(MAKE) --no-print-directory check-flat-timing)
+
+$(SIGNOFF_LOGS)/check-ir-levels.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
+	$(call signoff_step,check-ir-levels,$(MAKE) --no-print-directory check-ir-levels)
+
+$(SIGNOFF_LOGS)/check-xprop.status:
+	$(call signoff_step,check-xprop,$(MAKE) --no-print-directory check-xprop)
+
+.PHONY: signoff signoff-steps
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).status)
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); set -o pipefail; passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  case $$step in views-spb_part) held="";; *) held="-o $(VIEW_TARGET_spb)";; esac; \
-	  if $(MAKE) --no-print-directory $$step $$held \
-	       SCAN_DB='build/$$(BLOCK)/final/$$(BLOCK).odb' 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then \
-	    passed=$$((passed + 1)); state=passed; \
-	  else \
-	    failed=$$((failed + 1)); state=FAILED; \
-	  fi; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$step.log | tail -1); \
-	  echo "=== $$step $$state $$verdict"; \
-	  summary="$$summary$$(printf '%-24s %-7s %s' $$step $$state "$$verdict")\n"; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status
+	@start=$$(date +%s); set -o pipefail; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) signoff-steps 2>&1 | tee $(SIGNOFF_LOGS)/make.log; \
+	end=$$(date +%s); passed=0; failed=0; \
+	echo "=== stages"; \
+	for file in build/spb_part/logs/*.time build/spb_part/early/logs/*.time build/spb_part/final/logs/*.time \
+	            build/spb_part/views/logs/*.time build/spb/logs/*.time build/spb/final/logs/*.time; do \
+	  test -f $$file && cat $$file; \
 	done; \
 	echo "=== summary"; \
-	printf '%b' "$$summary"; \
-	echo "$$passed passed, $$failed failed"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_LOGS)/$$step.status ]; then line=$$(cat $(SIGNOFF_LOGS)/$$step.status); else line="not run"; fi; \
+	  case "$$line" in passed*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	  printf '%-24s %s\n' $$step "$$line"; \
+	done; \
+	echo "$$passed passed, $$failed failed or not run, $$(( (end - start) / 60 )) minutes"; \
 	test $$failed -eq 0

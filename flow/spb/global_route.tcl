@@ -37,22 +37,26 @@ report_stage global_route_initial
 # PARTITION PINS AND LONG INPUT PORTS
 # Buffers at the partitions' slow pins (flow/spb/part_pins.tcl) and on the
 # long runs of the north input ports (flow/spb/port_buffers.tcl), picked on
-# the global route's parasitics. The routed ECO picked them on the routed
-# extraction from 200 ps at the pins and 180 ps at the ports, and the
-# partition's routed slews read up to 1.36 times their global route
-# estimates (part-route-5), so the targets here are those over 1.25.
+# the global route's parasitics. The routed ECO picked them after the route,
+# from 200 ps at the pins and 180 ps at the ports. On top-drt-6, every pin
+# over 200 ps routed had read at least 153.1 ps (outputs) and 191.8 ps
+# (inputs) on its global route, and every port over 180 ps routed at least
+# 116.5 ps, up to 1.9 times less (ls1_in_tag[5], 230.9 against 444.8 ps).
 source flow/spb/eco_common.tcl
 source flow/spb/part_pins.tcl
 source flow/spb/port_buffers.tcl
 set long_inputs [long_input_ports $long_port_target]
 set block [ord::get_db_block]
 set before [record_cells $block]
-global_route -start_incremental
 buffer_partition_outputs $part_pin_target BUFx4_ASAP7_75t_R
 buffer_partition_inputs $part_pin_target BUFx4_ASAP7_75t_R
 buffer_long_inputs $long_inputs BUFx4_ASAP7_75t_R 3.0
 legalize_changed $block $before $far_displacement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+
+# The buffers are made in the database, outside an incremental route, and
+# every net is routed again: after an incremental route round them the
+# first repair stopped on the parasitics' state (EST-0104).
+global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_buffered
 

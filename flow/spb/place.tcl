@@ -19,7 +19,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # GLOBAL PLACEMENT
 remove_buffers
 buffer_ports -inputs -outputs
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+global_placement -timing_driven -routability_driven -density $place_density -max_phi_coef $place_phi -skip_io
 
 # TIE CELLS
 # Synthesis gave the top one tie-low cell, in u_ingress, whose net reached 80

@@ -48,10 +48,17 @@ set scan_column 4.0
 
 # PLACEMENT
 # The rows are in the spine alone (flow/spb/floorplan.tcl), and the cells fill
-# 44% of them. The target keeps the crossbar compact: at 0.45, with rows in
-# the north channel too, wirelength rose by a fifth and the channel overflowed
-# (top-place-6).
-set place_density 0.68
+# 44% of them. At 0.45, with rows in the north channel too, wirelength rose by
+# a fifth and the channel overflowed (top-place-6). At 0.68 the placer
+# diverged and kept a snapshot with 22% overflow (top-drt-6), so the
+# legalizer packed the spine's narrow middle beside the constant banks, and
+# the clock tree took it to 0.67 of its rows, where the route's last markers
+# lay. With the density penalty raised more slowly (place_phi) the placer
+# converges; at 0.60 the 5 um bins over 70% of their rows fall from 75 to 31
+# and the middle from 0.60 to 0.58, for 1% more wirelength at the placement's
+# global route.
+set place_density 0.60
+set place_phi 1.02
 set place_dont_use {*_ASAP7_75t_SL}
 
 # CLOCK TREE
@@ -75,8 +82,8 @@ set leaf_reach 30.0
 set setup_margin 5
 set hold_margin 8
 set slew_margin 30
-set part_pin_target 160.0
-set long_port_target 145.0
+set part_pin_target 140.0
+set long_port_target 110.0
 
 # FLOW-ONLY TIMING
 # The stage scripts call this after flow/common/scan_timing.tcl, every time
