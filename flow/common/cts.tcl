@@ -113,8 +113,14 @@ global_connect
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is
-# read again once the tree exists.
+# read again once the tree exists, with the wires estimated first as
+# sign-off reads its SPEF first. Read before any estimate, the SDC chose
+# u_lsu/store_target[0]_reg, whose clock is 28 ps earlier than the register
+# sign-off chose at SS, and every input read 28 ps early: op_valid took a
+# hold buffer it did not need and its setup read +12.1 ps at global route
+# where sign-off's order read -15.9 ps (part-route-5).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SDC)
 source flow/common/scan_timing.tcl
 estimate_parasitics -placement

@@ -8,9 +8,6 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 
 read_db $out_dir/cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-source flow/common/scan_timing.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -19,6 +16,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The SDC picks the ports' reference register by the mean clock arrival, so
+# it is read on the routed estimate, as sign-off reads it on the SPEF (see
+# cts.tcl).
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/common/scan_timing.tcl
 estimate_parasitics -global_routing
 report_stage global_route_initial
 

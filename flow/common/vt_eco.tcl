@@ -73,7 +73,7 @@ set setup_swaps 0
 set hold_kept 0
 for { set round 0 } { $round < 30 } { incr round } {
   set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if { $path eq "" || [get_property $path slack] >= $setup_margin } {
+  if { $path eq "" || [get_property $path slack] >= $eco_setup_margin } {
     break
   }
   # The hold slack read below times the design again and frees the path
@@ -111,7 +111,7 @@ utl::info FLW 663 "$setup_swaps setup swaps; $hold_kept cells kept their flavour
 # SLEW
 # The driver of each pin over the slew limit at SS less the repair's margin
 # takes the next faster flavour, R to L to SL, for at most three rounds.
-set slew_limit [expr { 320.0 * (1.0 - $slew_margin / 100.0) }]
+set slew_limit [expr { 320.0 * (1.0 - $eco_slew_margin / 100.0) }]
 proc slew_drivers { limit } {
   set drivers {}
   foreach pin [get_pins -hierarchical *] {
@@ -146,13 +146,70 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
+# HOLD
+# Nothing after global route adds a hold buffer, and routed hold read up to
+# 7.8 ps below the global route's estimate on register pins and 14.4 ps on
+# SRAM pins (part-route-5). The cells of each hold path under the target take
+# the next slower flavour, SL to L to R, where their setup slack allows. One
+# swap from L to R adds about 24 ps to an SDFHx1's clock to output at SS, and
+# a round may swap two cells of one setup path.
+set slower {SL L L R}
+set setup_floor [expr { $eco_setup_margin + 50.0 }]
+# After pin slacks are read and cells swapped, sta::worst_slack -max read
+# -855.5 ps where the paths themselves read +2.5 ps (part-route-5), so setup
+# is judged from the worst path.
+proc worst_setup { } {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+set setup_before_hold [worst_setup]
+set hold_swaps 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_target]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  # Pins are collected before any slack is read, which times the design
+  # again and frees the paths (see SETUP).
+  set candidates {}
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
+        continue
+      }
+      dict set candidates [get_full_name $pin] $pin
+    }
+  }
+  set swapped 0
+  dict for {name pin} $candidates {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    set setup [get_property $pin slack_max]
+    if { ![dict exists $slower $flavour] || ($setup ne "" && $setup < $setup_floor) } {
+      continue
+    }
+    $inst swapMaster [flavour_master $master [dict get $slower $flavour]]
+    incr swapped
+  }
+  utl::info FLW 667 "Hold round $round: [llength $paths] endpoints under $eco_hold_target ps, $swapped cells take a slower flavour."
+  incr hold_swaps $swapped
+  if { $swapped == 0 } {
+    break
+  }
+}
+set setup_after_hold [worst_setup]
+if { $setup_after_hold < $eco_setup_margin && $setup_after_hold < $setup_before_hold } {
+  utl::error FLW 668 "The hold swaps took setup to [format %.1f $setup_after_hold] ps, from [format %.1f $setup_before_hold] ps."
+}
+
 # CHECKS
 # No cell added, removed or moved; flavours alone change. Hold may not end
-# below both its margin and where it began.
+# below both its target and where it began.
 check_flavour_only $block $before
 set hold_after [worst_hold]
 utl::info FLW 665 "Hold [format %.1f $hold_before] ps before the swaps, [format %.1f $hold_after] ps after."
-if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+if { $hold_after < $eco_hold_target && $hold_after < $hold_before } {
   utl::error FLW 666 "The swaps took hold to [format %.1f $hold_after] ps, from [format %.1f $hold_before] ps."
 }
 

@@ -47,17 +47,26 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # TIMING REPAIR
-# The hold margin covers the few ps that flat timing reads worse inside the
-# partition than the partition alone.
-set setup_margin 5
-set hold_margin 8
-# The routed slews of drt-4 came out up to 20% above the global route's on
-# the same pins. With the port buffers beside their pins, the long nets from
-# the logic to the output buffers came out up to 36% above (output302/A,
-# 247 ps at global route and 335 ps routed, part-route-4), and the pins over
-# 270 ps routed read 1.07 to 1.36 times their global route slew; repair aims
-# 30% under the limit.
-set slew_margin 30
+# Margins over the global route's estimate, each the largest loss that
+# part-route-5 showed from that estimate to sign-off on the endpoints near
+# its limit, plus 3 ps. Setup lost up to 9.4 ps (SRAM write data) and hold up
+# to 7.8 ps on register pins, where a flop and an inverter cross between two
+# gated branches of the clock tree.
+set setup_margin 13
+set hold_margin 11
+# Routed slews came out up to 1.49 times their global route slew
+# (u_writeback_shuffle/u_data/entry[608]_reg/SI, 190.7 ps at global route
+# and 284.9 ps routed, part-route-5), so a pin at the repair's ceiling of
+# 208 ps routes to at most 311 ps.
+set slew_margin 35
+
+# METAL-FREE ECO
+# Routed timing matches sign-off's to 0.01 ps when the SPEF is read before
+# and after the SDC, so these aim at sign-off directly. Slew keeps the 224
+# ps ceiling that the stage swapped to before.
+set eco_setup_margin 5
+set eco_hold_target 5
+set eco_slew_margin 30
 
 # ROUTING
 set signal_layers {M2 M6}
