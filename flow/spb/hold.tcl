@@ -21,6 +21,21 @@ source flow/common/reports.tcl
 # edge through a clock gate whose test enable is held at 1, and every
 # register behind one, those of u_axi among them, would go untimed.
 read_db $::env(HOLD_FROM)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set far_displacement {160 130}
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${session}_congestion.rpt
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# Read on the global route's estimate, as sign-off reads its SDC on the
+# SPEF, so that the ports' reference register is the one that sign-off
+# picks; in the partition the SDC read before any wire picked one 28 ps
+# earlier (part-route-5).
 set ::clock_tree_built 1
 if { $mode eq "shift" } {
   read_constraints $::env(SHIFT_SDC)
@@ -30,14 +45,6 @@ if { $mode eq "shift" } {
   source flow/common/scan_timing.tcl
   top_flow_timing 1
 }
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set far_displacement {160 130}
-
-# GLOBAL ROUTE
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${session}_congestion.rpt
 estimate_parasitics -global_routing
 report_stage hold_${session}_initial
 
