@@ -34,6 +34,24 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage global_route_initial
 
+# REPAIR
+# Nets that the repair touches are routed again when the round ends, and some
+# then detour, so a second round repairs what the new routes broke.
+for { set round 0 } { $round < 2 } { incr round } {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  detailed_placement -max_displacement $far_displacement
+  # OpenROAD can stop inside an incremental maze route (GRT-0183, heap
+  # underflow on a clock net). Every net is then routed again from scratch.
+  if { [catch { global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt } message] } {
+    utl::warn FLW 401 "Incremental global route failed ($message), routing every net again."
+    global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt
+  }
+  estimate_parasitics -global_routing
+  report_stage global_route_round$round
+}
+
 # PARTITION PINS AND LONG INPUT PORTS
 # Buffers at the partitions' slow pins (flow/spb/part_pins.tcl) and on the
 # long runs of the north input ports (flow/spb/port_buffers.tcl), picked on
@@ -53,30 +71,14 @@ buffer_partition_inputs $part_pin_target BUFx4_ASAP7_75t_R
 buffer_long_inputs $long_inputs BUFx4_ASAP7_75t_R 3.0
 legalize_changed $block $before $far_displacement
 
-# The buffers are made in the database, outside an incremental route, and
-# every net is routed again: after an incremental route round them the
-# first repair stopped on the parasitics' state (EST-0104).
+# The buffers are made in the database after the repair, and every net is
+# routed again. Before it, the repair that followed stopped on the
+# parasitics' state (EST-0104), with the nets routed either way; the hold
+# stage's first session repairs the nets that the buffers split.
 global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_buffered
 
-# REPAIR
-# Nets that the repair touches are routed again when the round ends, and some
-# then detour, so a second round repairs what the new routes broke.
-for { set round 0 } { $round < 2 } { incr round } {
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  detailed_placement -max_displacement $far_displacement
-  # OpenROAD can stop inside an incremental maze route (GRT-0183, heap
-  # underflow on a clock net). Every net is then routed again from scratch.
-  if { [catch { global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt } message] } {
-    utl::warn FLW 401 "Incremental global route failed ($message), routing every net again."
-    global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt
-  }
-  estimate_parasitics -global_routing
-  report_stage global_route_round$round
-}
 check_placement
 global_connect
 
