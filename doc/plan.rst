@@ -266,6 +266,66 @@ The static IR drop is limited to 3% per rail in all. The drops of the two
 levels add, so the plan gives 1.0% to the inside of the partition and 2.0% to the
 top's mesh, each 256x64 macro taken at 1.2 mW.
 
+Flow and margins
+----------------
+
+Each level is built from synthesis to GDS by make (mk/flow.mk). The
+partition is placed, given its clock tree and global route, routed, and
+finished from a metal-free ECO that swaps threshold flavours. The top is
+placed and routed on the partition's early views: the abstract of the
+partition's floor plan and Liberty views from its global route. Its stages
+therefore run while the partition routes. The abstract obstructs every
+occupied layer over the whole outline, so the final abstract is the same
+file as the early one, and the views step fails if it is not. The top's
+metal-free ECO and its sign-off read the final views.
+
+The top is routed once. Every repair that the routed ECO used to make
+comes before the route:
+
+- The global route stage buffers each partition pin whose slew on its
+  estimate is over 140 ps, and moves the buffer of each input port over
+  110 ps to the middle of its run. On top-drt-6 every pin that routed over
+  200 ps had read at least 153.1 ps on its global route, and every port
+  over 180 ps at least 116.5 ps, since the estimate read the long spine
+  runs up to 1.9 times low.
+- The hold stage repairs hold with one corner loaded a session, as
+  sign-off times it: functional mode at SS with slew and setup, then at
+  FF, then shift mode at SS and at FF. Its SDC is read on the global
+  route's estimate, so that the ports' reference register is sign-off's.
+- The route takes no net without guides and no net whose guides run
+  200 um beyond its pins. After it, only threshold swaps remain.
+
+The placement converges at 60% density with the density penalty raised
+slowly (``max_phi_coef`` 1.02). At 68% the placer diverged and kept a
+snapshot with 22% overflow, and the legalizer packed the spine's narrow
+middle beside the constant banks, where the top's last route markers lay.
+
+The repair margins are the largest loss seen from a stage's estimate to
+sign-off on the endpoints near the limit, plus 3 ps (part-route-5, all
+endpoints re-timed stage by stage):
+
+=========  =====================  =====  ==================================
+level      item                   value  basis
+=========  =====================  =====  ==================================
+spb_part   setup margin           13 ps  global route to sign-off, up to
+                                         9.4 ps lost
+spb_part   hold margin            11 ps  up to 7.8 ps lost on register pins,
+                                         since the estimate loads clock and
+                                         data wires more than the route
+spb_part   slew margin            35%    routed slew up to 1.49 times the
+                                         estimate, 208 ps to 311 ps
+spb_part   ECO hold target        5 ps   routed timing matches sign-off to
+                                         0.01 ps; cells of hold paths under
+                                         it take a slower flavour
+spb        slew margin            30%    as the partition's earlier 1.36
+spb        setup, hold margins    5, 8   not yet derived for the top
+=========  =====================  =====  ==================================
+
+In ``make signoff`` the partition routes on 6 threads beside the top's
+stages on 4 and its route on 9, so that the machine's 15 cores are not
+oversubscribed. The partition's sign-off run then takes 6 while the top
+routes, and the top's run 12.
+
 Budgets
 -------
 

@@ -248,13 +248,12 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
-| `make hold-spb` | the top's hold stage: hold into axi_clk repaired with one corner loaded a session, on the global route |
-| `make eco-fix-spb` | the routed ECO's closing session (flow/spb/eco_fix.tcl): shift-mode hold at FF with that corner alone loaded, to 5 ps, then a detailed route of at most 24 passes from the routed ECO's wires, with the wires of the new cells', their neighbours' and the routed ECO's marker nets taken off; about two hours at 12 threads (top-eco-10) |
-| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`eco_fix` by default, or `eco` or `routed`): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
+| `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, on which the top is placed and routed |
+| `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF (flow/spb/hold.tcl) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
-| `make eco-spb` | the top's routed ECO: shift-mode hold buffers (flow/spb/eco_shift.tcl), then setup and hold repair, a buffer at each partition pin over 200 ps (flow/spb/part_pins.tcl), slew repair on placement estimates, every signal wire taken off, a full global route that must leave no net without guides (FLW-0607) or 200 um beyond its pins (FLW-0609), and a detailed route of every net from its guides (flow/spb/eco.tcl); about three hours at 8 threads. The top's detailed routes run at 12 threads and the partition's at 8 (`ROUTE_THREADS_spb`, `ROUTE_THREADS_spb_part` in mk/flow.mk), since a route repeats exactly only at the same count |
-| `make test-detour-guard` | the ECO's detour check on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
+| `make test-detour-guard` | the route stage's detour check (FLW-0609) on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
 | `make test-view-margins` | the views' constraint rewrite (flow/common/view_margins.tcl) on small models: it must raise exactly the named constraints and stop on a multi-line table, a missing pin, two timing groups of one check and a file without a library group (in CI) |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
@@ -339,29 +338,40 @@ Notes:
 
 ## Full sign-off run
 
-`make signoff` rebuilds both levels and judges them. It runs outside CI and
-takes hours. The steps, in order:
+`make signoff` rebuilds both levels from synthesis and judges them. It runs
+outside CI and takes hours. One make builds both levels with up to four
+jobs at once (`make -k -j 4`): the top is placed and routed on the
+partition's early views (`make early-views-spb_part`), so its stages run
+while the partition routes, and its metal-free ECO, finish and sign-off
+read the partition's final views. The final abstract must be the same file
+as the early one, or the partition's views step fails. Each level's steps
+follow one another, so that the threads in use stay within the machine's 15
+cores: the partition's route takes 6 (`ROUTE_THREADS_spb_part`), the top's
+stages 4 (`THREADS`) and its route 9 (`ROUTE_THREADS_spb`), the partition's
+sign-off run 6 (`SIGNOFF_JOBS_spb_part`) and the top's 12
+(`SIGNOFF_JOBS_spb`). A route repeats exactly only at the same thread
+count.
 
 | step | what it does |
 |---|---|
-| `views-spb_part` | partition flow through detailed routing, the metal-free ECO, finish (GDS) and hand-off views (`FINISH_FROM=routed` leaves the ECO out) |
+| `build-spb_part` | partition flow through detailed routing, the metal-free ECO, finish (GDS) and hand-off views |
 | `signoff-run-spb_part` | `signoff run signoff/spb_part.toml --out build/signoff/spb_part` |
-| `finish-spb` | top flow through detailed routing, the routed database's extraction, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS); the routed ECO with its own detailed route (hours) lies under the metal-free ECO, `VT_FROM_spb=routed` leaves it out, and `FINISH_FROM=routed` leaves both ECOs out |
-| `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb` |
-| `check-flat-timing` | flat timing of both levels |
-| `check-scan-spb_part`, `check-scan-spb` | scan shift through every chain of each final database |
+| `check-scan-spb_part`, `check-targets-spb_part` | scan shift and targets on the partition's final database |
+| `build-spb` | top flow: placement, clock tree, global route with the partition pin and long input port buffers, the hold stage, one detailed route, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS) |
+| `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb`, after the partition's run, whose figures it reads |
+| `check-scan-spb`, `check-targets-spb` | scan shift and targets on the top's final database |
+| `check-flat-timing`, `check-ir-levels` | flat timing of both levels and the IR drop of both, from the sign-off outputs |
 | `check-xprop` | four-state reset check |
-| `check-targets-spb_part`, `check-targets-spb`, `check-ir-levels` | targets that the command does not measure |
 
-Each step runs even when an earlier one failed, and the summary lists every
-step with its state and counts them. The target fails when any step fails.
-The top's steps take the partition's views as they stand (`make -o`), so a
-failed partition is not built a second time inside a top step. The scan
-checks are pointed at build/BLOCK/final/BLOCK.odb, never at the placed
-database, and read build/BLOCK/scan_chains.txt. The top's check takes the
-lengths of chains 0 to 15 from build/spb_part/scan_chains.txt, through the
-partition pins that its scan ports reach. A `signoff run` that ends in
-SIGNOFF OPEN exits 0 and counts as passed, so the summary prints each run's
-verdict line beside its step. The design is signed off only when both runs
-print SIGNOFF PASS and every step passes. Step logs are kept in
-build/make_signoff/.
+A step that fails leaves the others running, and a step whose inputs were
+not built does not run. The summary lists every step as passed, FAILED or
+not run, with its verdict line, then each stage's run time, and the target
+fails unless every step passed. A `signoff run` that ends in SIGNOFF OPEN
+exits 0 and counts as passed, so the verdict line matters: the design is
+signed off only when both runs print SIGNOFF PASS and every step passes.
+The scan checks are pointed at build/BLOCK/final/BLOCK.odb, never at the
+placed database, and read build/BLOCK/scan_chains.txt; the top's check
+takes the lengths of chains 0 to 15 from build/spb_part/scan_chains.txt,
+through the partition pins that its scan ports reach. Step logs are kept in
+build/make_signoff/, and `SIGNOFF_ARGS` passes options such as `--record` to
+both sign-off runs.
