@@ -135,9 +135,10 @@ test-view-margins:
 	@mkdir -p build/checks
 	@tclsh tests/view_margins.tcl
 
-# THE ECO'S DETOUR CHECK
-# detoured_nets (flow/spb/eco_common.tcl), with which flow/spb/eco.tcl stops
-# before its detailed route (FLW-0609), on a routed database without
+# THE ROUTE'S DETOUR CHECK
+# detoured_nets (flow/spb/eco_common.tcl), with which the top's route stage
+# (flow/spb/route.tcl) stops before its detailed route (FLW-0609), on a
+# routed database without
 # detours (DETOUR_GOOD) and on one with them (DETOUR_BAD, at least
 # DETOUR_BAD_COUNT nets over 200 um beyond their pins).
 DETOUR_GOOD ?= build/spb/routed.odb

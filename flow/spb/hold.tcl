@@ -52,15 +52,27 @@ report_stage hold_${session}_initial
 # The functional session at SS repairs slew and setup too. With both corners
 # loaded the shuffle's worst path read +5.9 ps, and with the slow corner
 # alone -4.5 ps, as sign-off read -0.8 ps on the same path in top-drt-1.
+# Nothing after the route adds a buffer, and the partition's routed hold
+# read up to 7.8 ps below its global route estimate (part-route-5), so hold
+# is repaired to that loss and 3 ps more. The legalization and new routes
+# after a pass took shift-mode hold at FF from 8.0 to 4.0 ps (release-1),
+# so a second pass repairs what they moved.
+set hold_stage_margin 11
 global_route -start_incremental
 if { $session eq "func_slow" } {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-detailed_placement -max_displacement $far_displacement
-global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
-estimate_parasitics -global_routing
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  if { $pass > 0 } {
+    global_route -start_incremental
+  }
+  repair_timing -hold -hold_margin $hold_stage_margin -max_buffer_percent 5
+  detailed_placement -max_displacement $far_displacement
+  global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage hold_${session}_pass$pass
+}
 check_placement
 global_connect
 
