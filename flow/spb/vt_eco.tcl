@@ -4,10 +4,8 @@
 # layers, so the routes stand as they are and no cell moves; the stream
 # draws the new flavours.
 #
-# VT_FROM names the database and its SPEF (flow/spb/extract.tcl): eco, the
-# full ECO with its own route (flow/spb/eco_shift.tcl, flow/spb/eco.tcl), or
-# routed, the route stage's. The top finished from routed through this stage
-# while the full ECO's route had not yet run to its end (top-vt-3).
+# VT_FROM names the database and its SPEF (flow/spb/extract.tcl), the route
+# stage's by default.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -126,6 +124,60 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { $swapped == 0 } {
     break
   }
+}
+
+# HOLD
+# Nothing after the route adds a buffer, so the cells of each functional
+# hold path under the target take the next slower flavour, SL to L to R,
+# where their own setup slack stays 50 ps above the margin. Hold from
+# core_clk into axi_clk is left to the hold stage, since with both corners
+# loaded axi_clk takes the slow corner's latency at the fast one too. Setup
+# is judged from the worst path, as in flow/common/vt_eco.tcl.
+set hold_target 5
+set slower {SL L L R}
+set setup_floor [expr { $setup_margin + 50.0 }]
+proc worst_setup { } {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if { $path eq "" } {
+    utl::error FLW 671 "No setup path to judge."
+  }
+  return [get_property $path slack]
+}
+set setup_before_hold [worst_setup]
+set hold_swaps 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  set candidates {}
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
+        continue
+      }
+      dict set candidates [get_full_name $pin] $pin
+    }
+  }
+  set swapped 0
+  dict for {name pin} $candidates {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    set setup [get_property $pin slack_max]
+    if { [$master isBlock] || ![dict exists $slower $flavour] || ($setup ne "" && $setup < $setup_floor) } {
+      continue
+    }
+    $inst swapMaster [flavour_master $master [dict get $slower $flavour]]
+    incr swapped
+  }
+  utl::info FLW 672 "Hold round $round: [llength $paths] endpoints under $hold_target ps, $swapped cells take a slower flavour."
+  incr hold_swaps $swapped
+  if { $swapped == 0 } {
+    break
+  }
+}
+set setup_after_hold [worst_setup]
+if { $setup_after_hold < $setup_margin && $setup_after_hold < $setup_before_hold } {
+  utl::error FLW 673 "The hold swaps took setup to [format %.1f $setup_after_hold] ps, from [format %.1f $setup_before_hold] ps."
 }
 
 # CHECK
