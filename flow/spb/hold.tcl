@@ -52,12 +52,13 @@ report_stage hold_${session}_initial
 # The functional session at SS repairs slew and setup too. With both corners
 # loaded the shuffle's worst path read +5.9 ps, and with the slow corner
 # alone -4.5 ps, as sign-off read -0.8 ps on the same path in top-drt-1.
-# Nothing after the route adds a buffer, and the partition's routed hold
-# read up to 7.8 ps below its global route estimate (part-route-5), so hold
-# is repaired to that loss and 3 ps more. The legalization and new routes
-# after a pass took shift-mode hold at FF from 8.0 to 4.0 ps (release-1),
-# so a second pass repairs what they moved.
-set hold_stage_margin 11
+# The legalization and new routes after a pass took shift-mode hold at FF
+# from 8.0 to 4.0 ps (release-1), so a second pass repairs what they moved.
+# At 11 ps, the partition's loss from global route to routed (part-route-5)
+# and 3 ps, the functional session at FF found 439 endpoints to repair
+# against 98 at 8 ps, and had not ended after 18 minutes (release-2); each
+# hold buffer is routed again at once in the incremental global route.
+set hold_stage_margin $hold_margin
 global_route -start_incremental
 if { $session eq "func_slow" } {
   repair_design -slew_margin $slew_margin
