@@ -151,3 +151,17 @@ test-detour-guard:
 	env DETOUR_DB=$(DETOUR_BAD) DETOUR_EXPECT=$(DETOUR_BAD_COUNT) openroad -no_init -exit tests/check_detours.tcl > build/checks/detour_bad.log 2>&1; \
 	grep -hE '^[0-9]+ nets|^DETOUR' build/checks/detour_good.log build/checks/detour_bad.log; \
 	grep -qx 'DETOUR GUARD TEST PASS' build/checks/detour_good.log && grep -qx 'DETOUR GUARD TEST PASS' build/checks/detour_bad.log
+
+# CONGESTION MAP
+# The guides of CONGESTION_ODB drawn by scripts/congestion_map.py, with the
+# router markers of CONGESTION_MARKERS, a detailed route report, if given.
+CONGESTION_ODB ?= build/spb/routed.odb
+CONGESTION_MARKERS ?=
+CONGESTION_DIR := build/checks/congestion
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(CONGESTION_DIR)
+	env ODB=$(CONGESTION_ODB) OUT=$(CONGESTION_DIR)/guides.tsv openroad -no_init -exit scripts/congestion_map.tcl \
+	  > $(CONGESTION_DIR)/guides.log 2>&1 || { tail -5 $(CONGESTION_DIR)/guides.log; exit 1; }
+	python3 scripts/congestion_map.py $(CONGESTION_DIR)/guides.tsv $(CONGESTION_DIR)/guides.log \
+	  $(CONGESTION_DIR)/map.png $(CONGESTION_MARKERS)

@@ -255,6 +255,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make test-detour-guard` | the route stage's detour check (FLW-0609) on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
 | `make test-view-margins` | the views' constraint rewrite (flow/common/view_margins.tcl) on small models: it must raise exactly the named constraints and stop on a multi-line table, a missing pin, two timing groups of one check and a file without a library group (in CI) |
+| `make congestion-map` | draws the global route guides of `CONGESTION_ODB` (build/spb/routed.odb by default) as a map of each 5 um bin's busiest layer, with the router markers of a detailed route report in `CONGESTION_MARKERS` (scripts/congestion_map.tcl, scripts/congestion_map.py); runs/spb_congestion_*.png were drawn by it |
 | `make probe-spb` | route probe: routes only the top's nets on the partition pins beside a core M6 strap, on the clock-tree database, and fails on any router marker (a few minutes; not a sign-off check) |
 
 The three target checks take other inputs from `TARGETS_ODB`,
