@@ -76,7 +76,7 @@ $(SIGNOFF_LOGS)/check-targets-spb_part.status: $(SIGNOFF_LOGS)/check-scan-spb_pa
 	$(call signoff_step,check-targets-spb_part,$(MAKE) --no-print-directory check-targets-spb_part)
 
 # The top's sign-off run reads the partition's for its levels and power.
-$(SIGNOFF_LOGS)/signoff-run-spb.status: $(SIGNOFF_LOGS)/build-spb.status $(SIGNOFF_LOGS)/check-targets-spb_part.status
+$(SIGNOFF_LOGS)/signoff-run-spb.status: $(SIGNOFF_LOGS)/build-spb.status $(SIGNOFF_LOGS)/signoff-run-spb_part.status
 	$(call signoff_step,signoff-run-spb,signoff run signoff/spb.toml -j $(SIGNOFF_JOBS_spb) --out build/signoff/spb $(SIGNOFF_ARGS))
 
 $(SIGNOFF_LOGS)/check-scan-spb.status: $(SIGNOFF_LOGS)/signoff-run-spb.status

@@ -799,3 +799,53 @@ estimate.
      - slew: no pin over its limit at either level; every port register clock within its bound
      - part-route-5 and top-eco-10 sign-off outputs
      - top-eco-10.rst
+   * - release-1
+     - spb, spb_part
+     - `make signoff` at 57ab5e7 (partition margins from part-route-5, top placed on the partition's early views, converged placement at 0.60, pin and port buffers at global route, hold stage of four one-corner sessions); stopped at the top's route
+     - +15.4 (func SS, hold stage)
+     - 0
+     - +4.0 (shift FF, hold stage, after a repair to 8.0)
+     - 0 (global route)
+     - not routed
+     - 55 partition output nets, 265 input pins and 107 long ports buffered
+     - release-3.rst
+   * - release-2
+     - spb, spb_part
+     - as release-1 with the hold stage in two passes to 11 ps; stopped in the functional FF session (439 endpoints under 11 ps, not ended after 18 minutes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - release-3.rst
+   * - release-3
+     - spb_part
+     - `make signoff` at fc7dfc6: route on 6 threads (12 passes, 7,590 s), metal-free ECO (23 slew swaps, no hold swap needed), finish, views; sign-off SIGNOFF PASS, 29 passed (not recorded)
+     - +12.5 (func SS)
+     - 0
+     - +5.5 (FF); +21.5 (SS)
+     - 0 (global route)
+     - 0 router markers; DRC, LVS pass; worst slew 234.6 ps
+     - 5,935.8 um2 of cells; 281,510 um of wire; power 23.0 mW (estimate)
+     - release-3.rst
+   * - release-3
+     - spb
+     - `make signoff` at fc7dfc6 on the partition's early views: hold stage (four sessions, two passes), one route on 9 threads (12 passes, 7,697 s), metal-free ECO (280 swaps, 7 clock swaps), finish; sign-off SIGNOFF FAIL, 28 passed (slack, electrical; not recorded)
+     - +20.1 (func SS)
+     - 0
+     - -0.09 (shift FF, axi_awaddr[9] into u_axi/aw_word[7]_reg); func +5.6 FF, +19.0 SS
+     - 0 (global route)
+     - 0 router markers, 0 opens, 0 shorts; DRC, LVS, IR pass; slew 388.8 ps at 2 pins (fail)
+     - 4,253.7 um2 of cells; 366,530 um of wire; power 104.8 mW (estimate)
+     - release-3.rst
+   * - flat-13
+     - spb with four spb_part
+     - flat timing on release-3's sign-off outputs (`make check-flat-timing`): 4 of 4 fail
+     - -28.2 (func SS, scan_in[9] into u_part2's scan chain)
+     - -28.2
+     - +6.0 (FF, both modes)
+     - n/a
+     - slew: part_in_buf114/A 388.8 ps (SS), u_part2/hold5008/A 323.0 ps (SS)
+     - release-3 sign-off outputs
+     - release-3.rst

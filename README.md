@@ -12,12 +12,27 @@ collectors and a load-store port to its L1 neighbor.
 
 ![top layout, top-eco-10, on part-route-5](runs/spb_layout.png)
 
-**Status: both levels are signed off (SIGNOFF PASS): the partition in
-part-route-5, the top in top-eco-10, with flat timing over both passing
-(flat-12).** RTL freeze is declared from commit a603faf on: later RTL
-changes need a reason from a report, a review or a failing test (438767e,
-the crossbar's gathers, came from the top's global-route overflow). The die
-of each level is given in doc/plan.rst, "Sizes at RTL freeze".
+![top layout, release-3](runs/spb_layout_release-3.png)
+
+**Status: not signed off at HEAD.** The records of record, part-route-5
+(partition) and top-eco-10 (top), both signed off (SIGNOFF PASS) with flat
+timing over both passing (flat-12), were built over three sessions by the
+flow before 6beb5f8, whose top was routed three times. The flow at HEAD
+routes the top once, on the partition's early views, and `make signoff`
+builds both levels side by side. Its first such run, release-3
+(runs/release-3.rst, in the build folder, not from a clean clone), took
+the partition to SIGNOFF PASS (setup +12.5 ps, hold +5.5 ps, against +3.6
+and +0.6 in part-route-5), with its scan and targets checks passing. The top
+routed in 12 passes to 0 markers in 2 h 8 min at 9 threads, and its
+sign-off ended SIGNOFF FAIL with 28 checks passed: slew 388.8 ps at two
+partition input buffers on one net, and shift-mode hold -0.09 ps at FF on
+one AXI4-Lite input; flat timing fails all four sessions on those slews
+and on a func SS setup path into u_part2's scan input (-28.2 ps). The
+misses stand in signoff/pending. RTL freeze is declared from commit a603faf
+on: later RTL changes need a reason from a report, a review or a failing
+test (438767e, the crossbar's gathers, came from the top's global-route
+overflow). The die of each level is given in doc/plan.rst, "Sizes at RTL
+freeze", and is now also a locked goal (`die_area_um2`).
 
 The partition's flow now moves its port buffers beside their pins, repairs
 slew 30% under the limit and finishes from a metal-free ECO that swaps
@@ -87,6 +102,45 @@ fakeram model and are estimates.
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Closed and open
+
+Changed in release-1 to release-3 (runs/release-3.rst): the top is
+routed once. The routed ECO and its closing session (flow/spb/eco.tcl,
+eco_shift.tcl, eco_fix.tcl) are gone; the partition pin and long input
+port buffers come at the global route, on targets derived from top-drt-6
+(140 and 110 ps on the estimate), and the hold stage repairs each mode and
+corner in a session of its own, in two passes. The top's placement now
+converges (it had diverged and kept a snapshot with 22% overflow), and
+its route took 12 passes where top-drt-6's took 22. The partition's repair
+margins are derived from part-route-5 stage by stage (doc/plan.rst, "Flow
+and margins"), and the metal-free ECOs of both levels slow hold paths
+under 5 ps. `make signoff` builds both levels in one make with the threads
+pinned per stage. Adding release-3's stage times along its critical path
+(the partition to its global route, the top's stages, route and metal-free
+ECO, finish, sign-off run and flat timing) gives about 3 h 25 min from
+synthesis, 2 h 25 min of it the top's hold stage, route and ECO; that is
+an estimate for a clean run, which has not been made.
+
+Open at HEAD (signoff/pending, release-3):
+
+- The top's slew at two partition input buffers on part_op_data[47]
+  (388.8 ps). The hold stage's functional SS session repairs slew on its
+  own global route; the three sessions after it route every net again and
+  repair no slew, and the hold stage's database reads that pin at 336.3 ps.
+  A probe with repair_design -max_wire_length 120 in that session added
+  436 buffers in 285 nets and left setup at -39.0 ps, so it was not taken.
+- Shift-mode hold at FF, -0.09 ps at u_axi/aw_word[7]_reg/D: the hold
+  stage read that path at +10.0 ps on its global route, and the route took
+  18.8 ps, more than the 8 ps margin.
+- Flat timing: the slews above, and func SS setup -28.2 ps from scan_in[9]
+  into u_part2's scan chain, where a slow top wire (308.5 ps at
+  u_part2/hold5008/A) meets nine partition hold buffers; the top's view
+  reads +20.1 ps there.
+- `make signoff` from a clean clone has not run end to end; release-3 reused
+  the synthesis and the early stages that release-1 had built from the same
+  inputs. The top's setup and hold margins are not yet derived from its own
+  stage-to-sign-off losses.
+
+The earlier history follows.
 
 Closed: the specification, model and review table (R4 closed by a directed
 test); the RTL at full size with `COLLECTORS` = 2, frozen; the eleven-run
