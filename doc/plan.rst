@@ -292,6 +292,8 @@ comes before the route:
   sign-off times it: functional mode at SS with slew and setup, then at
   FF, then shift mode at SS and at FF. Its SDC is read on the global
   route's estimate, so that the ports' reference register is sign-off's.
+  Each session repairs in two passes, since the legalization and new
+  routes after one pass took shift-mode hold at FF from 8.0 to 2.7 ps.
 - The route takes no net without guides and no net whose guides run
   200 um beyond its pins. After it, only threshold swaps remain.
 
@@ -318,7 +320,10 @@ spb_part   ECO hold target        5 ps   routed timing matches sign-off to
                                          0.01 ps; cells of hold paths under
                                          it take a slower flavour
 spb        slew margin            30%    as the partition's earlier 1.36
-spb        setup, hold margins    5, 8   not yet derived for the top
+spb        setup, hold margins    5, 8   not yet derived for the top;
+                                         release-3 lost 18.8 ps of shift
+                                         hold on an AXI4-Lite input from
+                                         global route to sign-off
 =========  =====================  =====  ==================================
 
 In ``make signoff`` the partition routes on 6 threads beside the top's
