@@ -300,6 +300,16 @@ min), hold stage (14 min), route (128 min), extraction and metal-free ECO
 (3 min), finish (2 min), sign-off run (12 min) and flat timing (10 min).
 That is an estimate; no clean run was made.
 
+After release-3, the hold stage ends with a fifth session at SS
+(slew_slow) that repairs slew and then setup, with the hold buffers kept,
+each followed by legalization and a new estimate. On release-3's hold
+database it found 18 nets over 224 ps (part_in_buf114/A at 326.6 ps),
+inserted 7 buffers, and ended with no slew pin over and setup +12.8 ps at
+SS; a first version that repaired setup before the new estimate ended at
+-10.7 ps. Hold at FF on its result read +6.9 ps in the functional mode and
++6.7 ps in shift mode (axi_awaddr[9] to aw_word[7] +10.9 ps), against +8.0
+and +8.1 before. This session has not been through a route.
+
 Not run: `make signoff` from a clean clone. The runs did not use
 `--record`, so runs/signoff.csv still holds the figures of part-route-5
 and top-eco-10. After release-3, the top's sign-off run in `make signoff`

@@ -64,7 +64,24 @@ if { $session eq "func_slow" } {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 }
-for { set pass 0 } { $pass < 2 } { incr pass } {
+# SLEW
+# Each session routes every net again, and slew is repaired in the first
+# alone: part_op_data[47] left it under 224 ps and reached 336.3 ps on the
+# stage's database and 388.8 ps routed (release-3). The last session
+# repairs slew at SS once more, and the setup that its buffers take, with
+# the hold buffers kept.
+if { $mode eq "slew" } {
+  repair_design -slew_margin $slew_margin
+  detailed_placement -max_displacement $far_displacement
+  global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+  detailed_placement -max_displacement $far_displacement
+  global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
+  estimate_parasitics -global_routing
+}
+for { set pass 0 } { $pass < [expr { $mode eq "slew" ? 0 : 2 }] } { incr pass } {
   if { $pass > 0 } {
     global_route -start_incremental
   }

@@ -128,6 +128,11 @@ Open at HEAD (signoff/pending, release-3):
   repair no slew, and the hold stage's database reads that pin at 336.3 ps.
   A probe with repair_design -max_wire_length 120 in that session added
   436 buffers in 285 nets and left setup at -39.0 ps, so it was not taken.
+  The hold stage now ends with a session at SS that repairs slew and setup
+  again (7 buffers in 18 nets, setup +12.8 ps and no slew pin over on
+  release-3's hold database, hold at FF from 8.0 to 6.9 ps in the
+  functional mode and from 8.1 to 6.7 ps in shift mode); it has not yet
+  been through a route.
 - Shift-mode hold at FF, -0.09 ps at u_axi/aw_word[7]_reg/D: the hold
   stage read that path at +10.0 ps on its global route, and the route took
   18.8 ps, more than the 8 ps margin.
@@ -303,7 +308,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, on which the top is placed and routed |
-| `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF (flow/spb/hold.tcl) |
+| `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF, each in two passes, and a last session at SS that repairs slew and setup again (flow/spb/hold.tcl) |
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
