@@ -148,7 +148,7 @@ spb_part scan, targets        93, 2       1        SCAN PASS, TARGET CHECK
 spb floor plan to global      676         4        from release-1
 route
 spb hold stage                823         4        four sessions, two passes
-spb route                     7,697       9        12 passes, 0 markers
+spb route                     7,697       9        13 passes, 0 markers
 spb extract, vt_eco,          17, 96,     4        280 swaps (43 setup, 247
 vt_eco_shift                  75                   slew, 2 hold), 7 clock
                                                    swaps
@@ -156,20 +156,18 @@ vt_eco_shift                  75                   slew, 2 hold), 7 clock
 
 Router markers after each pass:
 
-========  =====================================================  ==========
-level     passes 0 to 12                                         time
-========  =====================================================  ==========
-spb       18,225  4,677  4,063  540  171  97  28  19  13  13  6  6  0   2 h 8 min
-top-drt-6 24,080  7,799  7,026  1,690  906  521  372  293  285 ...  22 passes, 2 h 50 min (12 threads)
-spb_part  21,669  5,335  4,360  558  105  47  26  17  3  3  3  0       2 h 6 min
-========  =====================================================  ==========
+::
+
+    spb        18,225 4,677 4,063 540 171 97 28 19 13 13 6 6 0     13 passes, 2 h 8 min at 9 threads
+    top-drt-6  24,080 7,799 7,026 1,690 906 521 372 293 285 ... 0  23 passes, 2 h 50 min at 12 threads
+    spb_part   21,669 5,335 4,360 558 105 47 26 17 3 3 3 0         12 passes, 2 h 6 min at 6 threads
 
 After pass 4 the top's 171 markers lay in the spine's middle again, at
 (170 to 180, 120 to 130) um and (175 to 185, 175) um, the narrow section
 beside the constant banks (runs/spb_congestion_release-3.png, drawn by
 `make congestion-map` from the routed database's guides with pass 4's
-report). The top converged in 12 passes, against top-drt-6's 22; the
-issue's goal of about ten passes is not yet reached at either level.
+report). The top reached 0 markers after 13 passes, against top-drt-6's 23 (the
+earlier records count them as 22, the last pass's index); the goal of about ten passes is not yet reached at either level.
 
 The hold stage:
 

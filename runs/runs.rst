@@ -831,7 +831,7 @@ estimate.
      - release-3.rst
    * - release-3
      - spb
-     - `make signoff` at fc7dfc6 on the partition's early views: hold stage (four sessions, two passes), one route on 9 threads (12 passes, 7,697 s), metal-free ECO (280 swaps, 7 clock swaps), finish; sign-off SIGNOFF FAIL, 28 passed (slack, electrical; not recorded)
+     - `make signoff` at fc7dfc6 on the partition's early views: hold stage (four sessions, two passes), one route on 9 threads (13 passes, 7,697 s), metal-free ECO (280 swaps, 7 clock swaps), finish; sign-off SIGNOFF FAIL, 28 passed (slack, electrical; not recorded)
      - +20.1 (func SS)
      - 0
      - -0.09 (shift FF, axi_awaddr[9] into u_axi/aw_word[7]_reg); func +5.6 FF, +19.0 SS

@@ -23,7 +23,7 @@ builds both levels side by side. Its first such run, release-3
 (runs/release-3.rst, in the build folder, not from a clean clone), took
 the partition to SIGNOFF PASS (setup +12.5 ps, hold +5.5 ps, against +3.6
 and +0.6 in part-route-5), with its scan and targets checks passing. The top
-routed in 12 passes to 0 markers in 2 h 8 min at 9 threads, and its
+routed in 13 passes to 0 markers in 2 h 8 min at 9 threads, and its
 sign-off ended SIGNOFF FAIL with 28 checks passed: slew 388.8 ps at two
 partition input buffers on one net, and shift-mode hold -0.09 ps at FF on
 one AXI4-Lite input; flat timing fails all four sessions on those slews
@@ -110,7 +110,7 @@ port buffers come at the global route, on targets derived from top-drt-6
 (140 and 110 ps on the estimate), and the hold stage repairs each mode and
 corner in a session of its own, in two passes. The top's placement now
 converges (it had diverged and kept a snapshot with 22% overflow), and
-its route took 12 passes where top-drt-6's took 22. The partition's repair
+its route took 13 passes where top-drt-6's took 23. The partition's repair
 margins are derived from part-route-5 stage by stage (doc/plan.rst, "Flow
 and margins"), and the metal-free ECOs of both levels slow hold paths
 under 5 ps. `make signoff` builds both levels in one make with the threads
