@@ -320,10 +320,12 @@ spb_part   ECO hold target        5 ps   routed timing matches sign-off to
                                          0.01 ps; cells of hold paths under
                                          it take a slower flavour
 spb        slew margin            30%    as the partition's earlier 1.36
-spb        setup, hold margins    5, 8   not yet derived for the top;
-                                         release-3 lost 18.8 ps of shift
-                                         hold on an AXI4-Lite input from
-                                         global route to sign-off
+spb        hold margin            8 ps   register paths lost at most
+                                         5.6 ps from global route to
+                                         routed (release-3); shift-mode
+                                         AXI4-Lite inputs lost up to
+                                         18.3 ps, which it does not cover
+spb        setup margin           5 ps   not yet derived for the top
 =========  =====================  =====  ==================================
 
 In ``make signoff`` the partition routes on 6 threads beside the top's

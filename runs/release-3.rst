@@ -308,6 +308,30 @@ SS; a first version that repaired setup before the new estimate ended at
 +6.7 ps in shift mode (axi_awaddr[9] to aw_word[7] +10.9 ps), against +8.0
 and +8.1 before. This session has not been through a route.
 
+The top's hold loss from the hold stage's estimate to the route, timed
+by a probe at FF on release-3's hold database (global route estimate) and
+its routed database (routed SPEF, before the metal-free ECO), one corner
+and one mode a session, over the 2,471 endpoints under 15 ps routed:
+
+============  ===============  =========  ========  ===================================
+mode          start            endpoints  max loss  worst
+============  ===============  =========  ========  ===================================
+shift         registers        2,448      5.6       u_shuffle/u_staging/buffer_data[17]
+                                                    _reg/SI (median 0.4)
+shift         input ports      23         18.3      axi_awaddr[9] to u_axi/aw_word[7]
+                                                    _reg/D, +10.0 to -8.3 (median 3.9)
+func          registers        2,461      5.6       as in shift mode
+func          input ports      23         3.5       fill_valid to u_const_banks/
+                                                    fill_event_reg/D
+============  ===============  =========  ========  ===================================
+
+The stage's 8 ps covers the register paths; the AXI4-Lite write address
+inputs in shift mode (aw_word[2], [3], [5], [7] and aw_held lost 8 to 18
+ps) need about 15 ps more. A probe of the shift FF session with the
+inputs taken 15 ps earlier than the SDC's minimum found 160 endpoints and
+stopped in legalization (DPL-0036, 7 new hold buffers unplaced); it was
+not taken.
+
 Not run: `make signoff` from a clean clone. The runs did not use
 `--record`, so runs/signoff.csv still holds the figures of part-route-5
 and top-eco-10. After release-3, the top's sign-off run in `make signoff`
