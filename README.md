@@ -142,8 +142,10 @@ Open at HEAD (signoff/pending, release-3):
   reads +20.1 ps there.
 - `make signoff` from a clean clone has not run end to end; release-3 reused
   the synthesis and the early stages that release-1 had built from the same
-  inputs. The top's setup and hold margins are not yet derived from its own
-  stage-to-sign-off losses.
+  inputs. The top's hold loss from its hold stage to the route is
+  measured (5.6 ps at most on register paths, 18.3 ps on shift-mode
+  AXI4-Lite inputs, runs/release-3.rst); its setup margin is not yet
+  derived.
 
 The earlier history follows.
 
