@@ -294,8 +294,24 @@ comes before the route:
   route's estimate, so that the ports' reference register is sign-off's.
   Each session repairs in two passes, since the legalization and new
   routes after one pass took shift-mode hold at FF from 8.0 to 2.7 ps.
+  In shift mode at FF the AXI4-Lite inputs are repaired 12 ps earlier
+  than the shift SDC takes them (below). A session at SS then buffers
+  again each partition pin over 140 ps on the hold buffers' routes, since
+  each session routes every net again (u_part2's scan_in[1]: 177.4 ps on
+  release-3's hold database, 322.9 ps routed), and the last session
+  repairs slew and setup at SS with the hold buffers kept.
+- The partition's Liberty views give each input pin the slew limit of the
+  standard cells behind it (320 ps, the kit's only max_transition), which
+  write_timing_model leaves out. Before, the top's repairs and sign-off
+  left slew at partition inputs unjudged: on release-3 u_part2's
+  scan_in[1] read 322.9 ps on the view, and flat timing failed both the
+  slew at the partition's cell behind it and a setup path through it
+  (-28.2 ps, +20.1 ps on the view, whose constraints take no slew).
 - The route takes no net without guides and no net whose guides run
-  200 um beyond its pins. After it, only threshold swaps remain.
+  200 um beyond its pins. After it, only threshold swaps remain. The
+  shift-mode swaps of clock cells time FF alone, as sign-off does: with
+  both corners loaded the stage read 3 ps or more at an AXI4-Lite input
+  where sign-off read -0.09 ps (release-3).
 
 The placement converges at 60% density with the density penalty raised
 slowly (``max_phi_coef`` 1.02). At 68% the placer diverged and kept a
@@ -322,10 +338,18 @@ spb_part   ECO hold target        5 ps   routed timing matches sign-off to
 spb        slew margin            30%    as the partition's earlier 1.36
 spb        hold margin            8 ps   register paths lost at most
                                          5.6 ps from global route to
-                                         routed (release-3); shift-mode
-                                         AXI4-Lite inputs lost up to
-                                         18.3 ps, which it does not cover
-spb        setup margin           5 ps   not yet derived for the top
+                                         routed (release-3)
+spb        AXI4-Lite input hold   20 ps  shift mode at FF: those inputs
+                                         lost up to 18.3 ps from global
+                                         route to routed (release-3);
+                                         12 ps more than the hold margin
+spb        setup margin           5 ps   worst setup +15.4 ps at the hold
+                                         stage's functional SS session,
+                                         +20.1 ps at sign-off
+                                         (release-3): the estimate read
+                                         the worst path low; the top's
+                                         endpoints were not re-timed
+                                         stage by stage
 =========  =====================  =====  ==================================
 
 In ``make signoff`` the partition routes on 6 threads beside the top's

@@ -127,9 +127,9 @@ test-flavour-guard:
 	grep -qx 'FLAVOUR GUARD TEST PASS' build/checks/flavour_guard.log
 
 # THE VIEWS' CONSTRAINT MARGINS
-# raise_constraints (flow/common/view_margins.tcl) on small models: it must
-# raise exactly the named constraints and stop on inputs that it can't
-# rewrite.
+# raise_constraints and add_input_slew_limits (flow/common/view_margins.tcl)
+# on small models: they must change exactly the named constraints and pins
+# and stop on inputs that they can't rewrite.
 .PHONY: test-view-margins
 test-view-margins:
 	@mkdir -p build/checks

@@ -291,11 +291,12 @@ vt-eco-spb: build/spb/vt_eco_shift.odb
 # TOP HOLD
 # Hold is repaired with one corner loaded a session, as sign-off times it,
 # on the global route (flow/spb/hold.tcl): the functional mode at SS with
-# slew and setup, then at FF, then shift mode at SS and at FF; a last
-# session at SS repairs slew and setup again, and no hold.
-HOLD_SESSIONS := func_slow func_fast shift_slow shift_fast slew_slow
+# slew and setup, then at FF, then shift mode at SS and at FF; a session at
+# SS buffers the partition pins that came out slow again, and a last one
+# repairs slew and setup again, and no hold.
+HOLD_SESSIONS := func_slow func_fast shift_slow shift_fast pins_slow slew_slow
 build/spb/hold.inputs: build/spb/global_route.odb FORCE
-	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl flow/spb/eco_common.tcl \
+	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl flow/spb/eco_common.tcl flow/spb/part_pins.tcl \
 	  flow/spb/setup.tcl $(call constraint_files,spb) $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_PRE_spb))
 
 build/spb/hold.odb: build/spb/hold.inputs

@@ -1,7 +1,8 @@
 # raise_constraints (flow/common/view_margins.tcl) on small models in the
 # form that write_timing_model writes: it must raise exactly the named
 # constraints, and stop on a table over several lines, on a pin that the
-# model lacks and on two timing groups of one check.
+# model lacks and on two timing groups of one check. add_input_slew_limits
+# must limit exactly the named inputs and stop on one that it can't find.
 source flow/common/view_margins.tcl
 set dir [expr { [info exists ::env(TEST_DIR)] ? $::env(TEST_DIR) : "build/checks/view_margins" }]
 file mkdir $dir
@@ -79,6 +80,28 @@ case "stops on two setup groups of one pin" [expr { $failed && [string match "vi
 set empty [write_file empty.lib "cell(block) {\n}\n"]
 set failed [catch { raise_constraints $empty $dir/empty_out.lib {} } message]
 case "stops on a file without a library group" [expr { $failed && [string match "views: no library group*" $message] }] $message
+
+# add_input_slew_limits: each named input gets the limit once; a supply pin
+# written as an input and an output get none.
+proc pin_text { name direction } {
+  return "    pin(\"$name\") {\n      direction : $direction;\n      capacitance : 0.5;\n    }\n"
+}
+set limits [write_file limits.lib "library (test) {\n  cell(block) {\n[pin_text {a[0]} input][pin_text b input][pin_text VDD input][pin_text y output]  }\n}\n"]
+set failed [catch { add_input_slew_limits $limits $dir/limits_out.lib 320 {{a[0]} b} } message]
+set f [open $dir/limits_out.lib r]
+set text [read $f]
+close $f
+set limited [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : 320;} $text]
+case "limits the named inputs alone" [expr { !$failed && $message == 2 && [lmap {all name} $limited { set name }] eq {{a[0]} b}
+  && [regexp -all {max_transition} $text] == 2 }] [expr { $failed ? $message : "limited [lmap {all name} $limited { set name }]" }]
+
+# Bad: an input named that the model lacks.
+set failed [catch { add_input_slew_limits $limits $dir/limits_missing.lib 320 {{a[0]} b c} } message]
+case "stops on an input that the model lacks" [expr { $failed && [string match "views: 3 input pins expected a slew limit, 2 got one*" $message] }] $message
+
+# Bad: an output named as an input.
+set failed [catch { add_input_slew_limits $limits $dir/limits_output.lib 320 {{a[0]} b y} } message]
+case "stops on an output named as an input" [expr { $failed && [string match "views: 3 input pins expected a slew limit, 2 got one*" $message] }] $message
 
 puts [expr { $failures ? "VIEW MARGINS TEST FAIL" : "VIEW MARGINS TEST PASS" }]
 exit [expr { $failures ? 1 : 0 }]

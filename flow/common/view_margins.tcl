@@ -40,7 +40,7 @@ proc raise_constraints { model out margins } {
       set edge ""
     }
     if { [regexp {^\s*library\s*\(} $line] } {
-      puts $to "/* Written by flow/common/views.tcl: OpenSTA's write_timing_model, with each input pin's setup and hold constraints raised by its derated paths' difference from the nominal ones. */"
+      puts $to "/* Written by flow/common/views.tcl: OpenSTA's write_timing_model, with each input pin's setup and hold constraints raised by its derated paths' difference from the nominal ones, and each input pin given its standard cells' slew limit. */"
       set header 1
     }
     puts $to $line
@@ -54,4 +54,38 @@ proc raise_constraints { model out margins } {
     error "views: $expected constraints to raise, $changed raised in $model"
   }
   return $changed
+}
+
+# Gives each input pin of a Liberty model that write_timing_model wrote the
+# slew limit of the cells behind it: the model carries none, so the parent's
+# repair and sign-off left a slow net at a partition input unchecked. The
+# top's view of u_part2 read 322.9 ps at scan_in[1] on release-3's route,
+# the partition's hold buffer behind that pin read 323.0 ps in flat timing
+# (limit 320 ps), and the path through it was 48.3 ps worse there than on
+# the view, whose constraints are scalars that take no slew. Only the pins
+# named get a limit: the model also writes the supply pins as inputs. It
+# stops unless every one of them got its limit exactly once.
+proc add_input_slew_limits { model out limit pins } {
+  set in [open $model r]
+  set to [open $out w]
+  set pin ""
+  set added {}
+  while { [gets $in line] >= 0 } {
+    puts $to $line
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> name] } {
+      set pin $name
+    } elseif { $pin ne "" && $pin in $pins && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+      puts $to "${indent}max_transition : $limit;"
+      lappend added $pin
+      set pin ""
+    } elseif { [regexp {^\s*direction\s*:} $line] } {
+      set pin ""
+    }
+  }
+  close $in
+  close $to
+  if { [lsort $added] ne [lsort $pins] } {
+    error "views: [llength $pins] input pins expected a slew limit, [llength $added] got one in $model"
+  }
+  return [llength $added]
 }

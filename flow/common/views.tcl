@@ -109,5 +109,32 @@ dict for {pin edges} $derated_hold {
 source flow/common/view_margins.tcl
 raise_constraints $lib.model $lib.tmp $margins
 file delete $lib.model
-file rename -force $lib.tmp $lib
-utl::info FLW 640 "Views $corner: $raised input constraints raised for on-chip variation, by up to [format %.2f $widest] ps."
+
+# INPUT SLEW LIMITS
+# Every max_transition in the kit's standard-cell Liberty files is 320 ps,
+# on each input pin, and each partition input drives standard cells alone
+# (its port buffer, a hold buffer or the clock tree's root), which is
+# checked here. The view's input pins take that limit
+# (flow/common/view_margins.tcl).
+set input_limit 320
+set inputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    error "views: input [$bterm getName] has no net"
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![string match *_ASAP7_75t_* $master] } {
+      error "views: input [$bterm getName] drives [[$iterm getInst] getName] of $master, not a standard cell"
+    }
+  }
+  lappend inputs [$bterm getName]
+}
+set limited [add_input_slew_limits $lib.tmp $lib.limit $input_limit $inputs]
+file delete $lib.tmp
+file rename -force $lib.limit $lib
+utl::info FLW 640 "Views $corner: $raised input constraints raised for on-chip variation, by up to [format %.2f $widest] ps; $limited input pins limited to $input_limit ps of slew."

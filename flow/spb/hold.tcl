@@ -40,6 +40,24 @@ set ::clock_tree_built 1
 if { $mode eq "shift" } {
   read_constraints $::env(SHIFT_SDC)
   unset_case_analysis [get_ports scan_en]
+  # In shift mode at FF, release-3's route took up to 18.3 ps of hold from
+  # the AXI4-Lite inputs between this stage's global route and the routed
+  # database (axi_awaddr[9] to u_axi/aw_word[7], +10.0 to -8.3 ps), against
+  # at most 5.6 ps on register paths and 3.5 ps on functional-mode inputs,
+  # which the stage's 8 ps margin covers. Their capture registers take
+  # core_clk through the divider's and their own clock gates, whose routed
+  # wires move them against the ports' reference register. This session
+  # repairs those inputs 12 ps earlier than the shift SDC takes them, 20 ps
+  # of margin in all. On release-3's hold database it found 67 endpoints and
+  # made 105 hold buffers, all legalized (a 15 ps probe on every shift-mode
+  # input found 160 endpoints and stopped on 7 buffers that found no row).
+  # Sign-off reads the shift SDC as written.
+  if { $corners eq "fast" } {
+    set axi_inputs [get_ports axi_* -filter "direction == input"]
+    set axi_inputs [delete_from_list $axi_inputs [get_ports axi_rst_n]]
+    set_input_delay {*}[at_mean_arrival core_clk] -min -12 $axi_inputs
+    utl::info FLW 690 "[llength $axi_inputs] AXI4-Lite inputs repaired 12 ps earlier than the shift SDC takes them."
+  }
 } else {
   read_constraints $::env(SDC)
   source flow/common/scan_timing.tcl
@@ -59,7 +77,31 @@ report_stage hold_${session}_initial
 # against 98 at 8 ps, and had not ended after 18 minutes (release-2); each
 # hold buffer is routed again at once in the incremental global route.
 set hold_stage_margin $hold_margin
-global_route -start_incremental
+
+# PARTITION PINS, ONCE MORE
+# Each session routes every net again, and a partition pin's net can come
+# out slower than it read when the global route stage buffered the pins
+# over the target (flow/spb/part_pins.tcl): u_part2's scan_in[1] read
+# 183.5 ps on release-3's global route, 177.4 ps on its hold database and
+# 322.9 ps routed. A session of its own buffers such pins again, on the
+# hold buffers' routes, ahead of the slew session. As in the global route
+# stage, a repair in the session that made the buffers in the database
+# stops on the parasitics' state (EST-0104), so the slew session repairs
+# the nets that they split.
+if { $mode eq "pins" } {
+  source flow/spb/eco_common.tcl
+  source flow/spb/part_pins.tcl
+  set block [ord::get_db_block]
+  set before [record_cells $block]
+  buffer_partition_outputs $part_pin_target BUFx4_ASAP7_75t_R part_out_late
+  buffer_partition_inputs $part_pin_target BUFx4_ASAP7_75t_R part_in_late
+  legalize_changed $block $before $far_displacement
+  global_route -congestion_iterations 100 -congestion_report_file $reports/hold_${session}_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage hold_${session}_pins
+} else {
+  global_route -start_incremental
+}
 if { $session eq "func_slow" } {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
@@ -81,7 +123,7 @@ if { $mode eq "slew" } {
   global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
   estimate_parasitics -global_routing
 }
-for { set pass 0 } { $pass < [expr { $mode eq "slew" ? 0 : 2 }] } { incr pass } {
+for { set pass 0 } { $pass < [expr { $mode in {pins slew} ? 0 : 2 }] } { incr pass } {
   if { $pass > 0 } {
     global_route -start_incremental
   }

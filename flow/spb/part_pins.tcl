@@ -42,10 +42,10 @@ proc buffer_master { buffer_cell } {
   return $master
 }
 
-# buffer_partition_outputs TARGET_PS CELL: each partition output net whose
-# slowest load is over the target gets a buffer at the pin. Returns the
-# number of buffers.
-proc buffer_partition_outputs { target buffer_cell } {
+# buffer_partition_outputs TARGET_PS CELL ?PREFIX?: each partition output
+# net whose slowest load is over the target gets a buffer at the pin, named
+# PREFIX and a number. Returns the number of buffers.
+proc buffer_partition_outputs { target buffer_cell { prefix part_out_buf } } {
   set block [ord::get_db_block]
   set master [buffer_master $buffer_cell]
   set picks {}
@@ -81,17 +81,18 @@ proc buffer_partition_outputs { target buffer_cell } {
   set count 0
   foreach pick $picks {
     lassign $pick net loads x y
-    pin_buffer $block $master part_out_buf$count $net $loads $x $y
+    pin_buffer $block $master $prefix$count $net $loads $x $y
     incr count
   }
-  utl::info FLW 611 "$count partition output nets buffered with $buffer_cell."
+  utl::info FLW 611 "$count partition output nets buffered with $buffer_cell ($prefix)."
   return $count
 }
 
-# buffer_partition_inputs TARGET_PS CELL: each partition input pin on a
-# signal net whose slew at the pin is over the target gets a buffer beside
-# it. Clock pins are the clock tree's. Returns the number of buffers.
-proc buffer_partition_inputs { target buffer_cell } {
+# buffer_partition_inputs TARGET_PS CELL ?PREFIX?: each partition input pin
+# on a signal net whose slew at the pin is over the target gets a buffer
+# beside it, named PREFIX and a number. Clock pins are the clock tree's.
+# Returns the number of buffers.
+proc buffer_partition_inputs { target buffer_cell { prefix part_in_buf } } {
   set block [ord::get_db_block]
   set master [buffer_master $buffer_cell]
   set picks {}
@@ -121,9 +122,9 @@ proc buffer_partition_inputs { target buffer_cell } {
   set count 0
   foreach pick $picks {
     lassign $pick net iterm x y
-    pin_buffer $block $master part_in_buf$count $net [list $iterm] $x $y
+    pin_buffer $block $master $prefix$count $net [list $iterm] $x $y
     incr count
   }
-  utl::info FLW 612 "$count partition input pins buffered with $buffer_cell."
+  utl::info FLW 612 "$count partition input pins buffered with $buffer_cell ($prefix)."
   return $count
 }

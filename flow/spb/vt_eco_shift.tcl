@@ -9,14 +9,21 @@
 # clock path below the point it shares with the ports' reference register
 # take a faster flavour, the one nearest the register first.
 #
-# scan_en is left free, as in flow/spb/eco_shift.tcl, since OpenSTA passes
-# no clock through a gate whose test enable is held at 1. Shift mode has one
-# clock and no generated one, so both corners are timed in this session.
+# scan_en is left free, since OpenSTA passes no clock through a gate whose
+# test enable is held at 1.
+#
+# The session times FF alone, as sign-off times one corner a session: the
+# SDC picks the ports' reference register by the mean clock arrival at the
+# corners loaded (/opt/signoff/sdc.tcl), and with SS and FF both loaded
+# the stage ended with u_axi/aw_word[7]_reg/D at 3 ps or more where
+# sign-off read -0.09 ps at FF (release-3). Shift-mode hold at SS is not
+# timed here; the swaps make capture clocks earlier, which gives hold slack
+# at both corners.
 source flow/common/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
-set corners {slow fast}
+set corners {fast}
 source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -120,14 +127,12 @@ proc registers_below { cell } {
 set top_registers [llength [all_registers -clock_pins]]
 set register_limit [expr { $top_registers / 10 }]
 
-# A margin of 3 ps. Before the SPEF was read ahead of the SDC, the flow's
-# reference register was chosen on arrivals without wires, and the flow read
-# the worst path 12.8 ps worse at SS and 8.4 ps worse at FF than sign-off did
-# (flow/spb/eco_shift.tcl), so the stage aimed at 0. With the sign-off order,
-# on top-eco-7's route, the flow read +1.8 ps at FF where sign-off read
-# -0.3 ps (axi_araddr[9] to u_axi/ar_word[7]_reg/D): both corners are loaded
-# here and sign-off times one a session.
-set hold_target 3.0
+# The target is the metal-free ECO's hold target (flow/spb/vt_eco.tcl).
+# With both corners loaded, on top-eco-7's route, the flow read +1.8 ps at
+# FF where sign-off read -0.3 ps (axi_araddr[9] to u_axi/ar_word[7]_reg/D),
+# and on release-3's 3 ps or more where sign-off read -0.09 ps; FF is now
+# timed alone, as in sign-off.
+set hold_target 5.0
 set swaps 0
 set faster {R L L SL}
 for { set round 0 } { $round < 40 } { incr round } {
