@@ -174,16 +174,79 @@ run, from ``mutants/runs/NUMBER.log`` of ``ci/signoff_top`` (4 to 107) and
     107  BENCH FAIL cycle 1219: partition 0 request tag 520, expected 0e0
     27   BENCH FAIL cycle 1640: FAULT after returns of lost loads: register 008 reads 0000017e, expected 000001fe
 
+Shuffle release guard
+---------------------
+
+The last top survivor, ``!(head_last && release_full)`` stuck at 1 in
+u_part1's shuffle writeback (26 in ``ci/signoff_top``), is now caught by a
+directed case at the end of ``test=shuffle``. The guard acts only when a
+shuffle release has waited three cycles in the release merge behind a
+load, a store and an FMA release, and the next shuffle's last beat is due
+in the fourth. None of 40,000 short random trials reached it, so the case
+is built from the bank layout.
+
+Each trial issues seven ops, the same in every partition:
+
+- FMUL r17 of warp 0, so that the last access to bank 1 is an FMA write
+- LD r7 (bank 3), whose neighbours return three beats and hold the fourth
+- SHFL r14, offered 30 cycles later, whose release is the last before the four
+- then SHFL r17 (bank 1), FMUL r9 (bank 1), SHFL r22 (bank 2) and ST r0
+
+SHFL r17 and FMUL r9 reach bank 1 together and take it in turns, so the
+shuffle's last beat is written one cycle before the FMUL's. The store reads
+its last beat in that cycle, and SHFL r22 follows at once on bank 2. The
+held load beat is let go 44 to 60 cycles after the trial starts, one edge
+later in each of 17 trials, so that in one trial the load's last write
+meets the shuffle's. The four releases then wait together, and each
+partition holds SHFL r22's last beat for one cycle. With the mutant,
+u_part1 writes it at once and releases r22 one edge ahead of the other
+partitions.
+
+Run for this record: ``make bench-local`` with ``BENCH_DIR=build/bench``
+(every run passed), the shuffle run on two scratch copies of the RTL, and
+``signoff run signoff/spb.toml --only bench,mutants --out build/signoff_top``. The copy
+with the guard removed in u_part1 alone, as the check draws it, stopped at::
+
+    BENCH FAIL cycle 12734: partition 1 release 1/d6 differs from partition 0's 0/00
+
+The sign-off run passed bench (14 of 14 items, 47 s) and caught the mutant
+with ``test=shuffle`` (number 28 in its ``mutants.csv``)::
+
+    BENCH FAIL cycle 12833: partition 1 release 1/d6 differs from partition 0's 0/00
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all
+     - control
+   * - spb
+     - ci/signoff_top
+     - 29 of 30
+     - 20 of 20
+   * - spb
+     - build/signoff_top
+     - 30 of 30
+     - 20 of 20
+
+The copy with the guard removed in the module, and so in all four
+partitions, passes. Every partition then releases r22 one edge earlier.
+Each release port showed the tags 27, 40, 69 and b1 on consecutive edges,
+and then d6 one edge after b1 instead of two. The interface allows both,
+because releases of one partition may come in any order and, while others
+wait, at no fixed edge. No release is lost, because the merge takes the
+held shuffle release in the cycle in which the guard acts. The case
+therefore rests on the lockstep check, and no port check was found that
+would catch the change made in every copy; that stands as a weakness of
+the bench. Only one of the 17 trials meets the cycle, which the ports
+cannot show, so a change of pipeline timing could lose the case without a
+failure. Coverage and the partition's sign-off run were not repeated,
+since the change only adds stimulus at the end of one run.
+
 Open
 ----
 
-- Top, ``!(head_last && release_full)`` stuck at 1 in u_part1's shuffle
-  writeback (26). The guard acts only when a shuffle release has waited four
-  cycles in the release merge and the next shuffle's last beat is written
-  in that cycle. This needs all four release paths to set in one cycle
-  right after a shuffle release, and the mutant then moves one bank write
-  one cycle earlier. No stream that reaches this with two collectors
-  was found.
 - Partition, arbiter ``first`` of one bank stuck or not updated (8, 94),
   and the release merge's ``first`` not reset (13). These change only the
   order of grants. The lockstep runs show no difference between the

@@ -1969,6 +1969,33 @@ module spb_tb;
       while (program_queue.size() > 1) @(cycle_done);
     end
     drain(8000);
+
+    // releases of all four kinds together, right after a shuffle release
+    // SHFL r17 and FMUL r9 write bank 1 in turns, so the shuffle ends one
+    // cycle ahead. The store's last read and the load's last write fall in
+    // that cycle, and SHFL r22 writes bank 2 right behind. The held load beat
+    // is let go one edge later in each trial, so that one trial meets the
+    // cycle. The partitions must still release alike.
+    for (int delay = 44; delay <= 60; delay++) begin
+      op_t trial [7];
+      int  start;
+      start = cycle;
+      trial[0] = make_fma(OP_FMUL, 0, 17, 2, 3, 0, 2'b00, 0, 1'b0, 1'b0);   // last access to bank 1
+      trial[1] = make_load(1, 7, 0, small_values(-9, 9));
+      trial[2] = make_shfl(4, 14, 0, MODE_XOR, 5'd1, 5'd31);
+      trial[3] = make_shfl(5, 17, 0, MODE_XOR, 5'd1, 5'd31);
+      trial[4] = make_fma(OP_FMUL, 3, 9, 2, 3, 3, 2'b00, 0, 1'b0, 1'b0);
+      trial[5] = make_shfl(6, 22, 3, MODE_XOR, 5'd1, 5'd31);
+      trial[6] = make_store(2, 0, 0);
+      for (int p = 0; p < PARTITIONS; p++) l1_return_budget[p] = 3;
+      foreach (trial[i]) begin
+        if (i >= 2) trial[i].not_before = start + 30;
+        issue(trial[i]);
+      end
+      wait_cycles(delay);
+      for (int p = 0; p < PARTITIONS; p++) l1_return_budget[p] = -1;
+      drain(2000);
+    end
   endtask
 
   // RUN: LOADS AND STORES
