@@ -205,17 +205,20 @@ SHIFT_SDC_spb := constraints/spb_shift.sdc
 # EXTRACTION
 # A routed database's SPEF, from a session that writes no database, for the
 # metal-free ECOs (flow/spb/extract.tcl): the top's routed.spef and the
-# partition's.
+# partition's. The top's reads the partition's final abstract
+# (flow/spb/setup.tcl), the third argument: in release-4 the top's route
+# ended before the partition's, and its extraction stopped on the missing
+# file (ORD-0001).
 define block_extract
-build/$(1)/extract_$(2).inputs: build/$(1)/$(2).odb FORCE
-	$$(call inputs,build/$(1)/$(2).odb flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
+build/$(1)/extract_$(2).inputs: build/$(1)/$(2).odb $(3) FORCE
+	$$(call inputs,build/$(1)/$(2).odb $(3) flow/spb/extract.tcl flow/common/asap7.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
 
 build/$(1)/$(2).spef: build/$(1)/extract_$(2).inputs
 	$$(call run,extract_$(2),env EXTRACT_FROM=$(2) openroad -no_init -exit flow/spb/extract.tcl)
 	@mv $$@.tmp $$@
 endef
-$(eval $(call block_extract,spb,routed))
-$(eval $(call block_extract,spb_part,routed))
+$(eval $(call block_extract,spb,routed,$(PART_VIEWS)/spb_part.lef))
+$(eval $(call block_extract,spb_part,routed,))
 
 # EARLY PARTITION VIEWS
 # The abstract of the partition's floor plan and timing views of its global
