@@ -87,6 +87,47 @@ for { set round 0 } { $round < 30 } { incr round } {
   }
 }
 
+# OUTPUT PORT BUDGETS
+# Sign-off times the top on its partitions' views, where the ports'
+# reference register is the top's register nearest the mean clock arrival
+# of the top's own registers (/opt/signoff/sdc.tcl). Flat timing counts the
+# partitions' registers too, and on release-4 at SS its reference
+# (u_part2/.../gen_beat[0].value[58]_reg, 501.6 ps) came 15.3 ps before the
+# top's (u_shuffle/u_staging/buffer_data[3018]_reg, 516.9 ps): an output
+# port's budget ends that much earlier there, and op_rel1_valid read
+# +14.5 ps at sign-off and -0.8 ps in flat timing. Inputs gain as much in
+# setup there, and their hold is judged in the hold stage. Paths to output
+# ports take the faster flavours, as above, until they meet 20 ps: the
+# 15.3 ps and the stage's setup margin.
+set port_setup_target [expr { 15.3 + $setup_margin }]
+set port_swaps 0
+for { set round 0 } { $round < 30 } { incr round } {
+  set path [lindex [find_timing_paths -to [all_outputs] -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if { $path eq "" || [get_property $path slack] >= $port_setup_target } {
+    break
+  }
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    if { ![dict exists $faster $flavour] } {
+      continue
+    }
+    $inst swapMaster [flavour_master $master [dict get $faster $flavour]]
+    incr swapped
+  }
+  utl::info FLW 691 "Output port round $round: [format %.1f [get_property $path slack]] ps to [get_full_name [get_property $path endpoint]], $swapped cells take a faster flavour."
+  incr port_swaps $swapped
+  if { $swapped == 0 } {
+    break
+  }
+}
+
 # SLEW
 # The driver of each pin over the slew limit at SS less the repair's margin
 # takes the next faster flavour, R to L to SL, for at most three rounds.
