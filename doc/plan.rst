@@ -308,7 +308,8 @@ comes before the route:
   slew at the partition's cell behind it and a setup path through it
   (-28.2 ps, +20.1 ps on the view, whose constraints take no slew).
 - The route takes no net without guides and no net whose guides run
-  200 um beyond its pins. After it, only threshold swaps remain. The
+  200 um beyond its pins. After it, only threshold swaps remain; paths to
+  output ports take faster flavours to 20 ps of setup (below). The
   shift-mode swaps of clock cells time FF alone, as sign-off does: with
   both corners loaded the stage read 3 ps or more at an AXI4-Lite input
   where sign-off read -0.09 ps (release-3).
@@ -342,14 +343,22 @@ spb        hold margin            8 ps   register paths lost at most
 spb        AXI4-Lite input hold   20 ps  shift mode at FF: those inputs
                                          lost up to 18.3 ps from global
                                          route to routed (release-3);
-                                         12 ps more than the hold margin
+                                         12 ps more than the hold margin;
+                                         release-4 read +3.9 ps at
+                                         sign-off (axi_wvalid)
 spb        setup margin           5 ps   worst setup +15.4 ps at the hold
                                          stage's functional SS session,
                                          +20.1 ps at sign-off
-                                         (release-3): the estimate read
-                                         the worst path low; the top's
-                                         endpoints were not re-timed
-                                         stage by stage
+                                         (release-3); +12.8 and +12.9 ps
+                                         (release-4): the estimate read
+                                         the worst path low or alike;
+                                         the top's endpoints were not
+                                         re-timed stage by stage
+spb        output port setup      20 ps  the metal-free ECO's target for
+                                         paths to output ports: flat
+                                         timing's port reference came
+                                         15.3 ps before the views'
+                                         (release-4), plus the 5 ps
 =========  =====================  =====  ==================================
 
 In ``make signoff`` the partition routes on 6 threads beside the top's

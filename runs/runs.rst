@@ -849,3 +849,33 @@ estimate.
      - slew: part_in_buf114/A 388.8 ps (SS), u_part2/hold5008/A 323.0 ps (SS)
      - release-3 sign-off outputs
      - release-3.rst
+   * - release-4
+     - spb_part
+     - `make signoff` from a clean clone of 0f1225a (resumed at 140d053 and 82f3c19 in the same build folder): route on 6 threads (12 passes, 8,118 s), metal-free ECO (23 slew swaps), finish, views with input slew limits; sign-off SIGNOFF PASS, 28 passed (recorded)
+     - +12.5 (func SS)
+     - 0
+     - +5.5 (FF); +21.5 (SS)
+     - 0 (global route)
+     - 0 router markers; DRC, LVS pass; worst slew 234.6 ps
+     - 5,935.8 um2 of cells; 281,510 um of wire; power 23.0 mW (estimate)
+     - release-4.rst
+   * - release-4
+     - spb
+     - the same `make signoff`, on the partition's early views: hold stage (six sessions; AXI4-Lite inputs 20 ps in shift FF; pin session), one route on 9 threads (13 passes, 5,740 s), metal-free ECO (259 swaps, 8 of them for output port budgets), no clock swap; sign-off SIGNOFF PASS, 29 passed (recorded)
+     - +12.9 (func SS)
+     - 0
+     - +3.9 (shift FF, axi_wvalid into u_axi/w_held_reg); func +5.4 FF, +18.3 SS
+     - 0 (global route)
+     - 0 router markers, 0 opens, 0 shorts; DRC, LVS, IR pass; worst slew 279.6 ps
+     - 4,229.1 um2 of cells; 364,082 um of wire; power 104.8 mW (estimate)
+     - release-4.rst
+   * - flat-14
+     - spb with four spb_part
+     - flat timing on release-4's sign-off outputs (`make check-flat-timing`): 4 of 4 pass
+     - +9.9 (func SS)
+     - 0
+     - +2.7 (shift SS); +5.4 (FF, both modes)
+     - n/a
+     - no slew pin over its limit
+     - release-4 sign-off outputs
+     - release-4.rst

@@ -8,97 +8,72 @@ partition (`spb_part`) four times. Each partition has two IEEE 754 binary32
 FMA lanes, a quarter of every register in four 256x64 banks, two operand
 collectors and a load-store port to its L1 neighbor.
 
-![partition layout, part-route-5](runs/spb_part_layout.png)
+![partition layout, release-4](runs/spb_part_layout_release-4.png)
 
-![top layout, top-eco-10, on part-route-5](runs/spb_layout.png)
+![top layout, release-4](runs/spb_layout_release-4.png)
 
-![top layout, release-3](runs/spb_layout_release-3.png)
+**Status: signed off by release-4** (runs/release-4.rst): one `make
+signoff` from a clean clone, with no build folder, built both levels to
+GDS and ended with SIGNOFF PASS at both levels (partition 28 passed, top 29
+passed) and every project check passing: scan shift at both levels, the
+targets checks, flat timing in both modes at both corners (flat-14), IR
+levels and the four-state check. It ran at 0f1225a and was resumed twice
+in the same build folder, each time from the stage that changed: at
+140d053 from the top's extraction, which had stopped on a missing make
+prerequisite (the partition's final abstract), and at 82f3c19 from the
+top's metal-free ECO, which now takes output port paths to 20 ps of setup
+for flat timing's earlier port reference (op_rel1_valid had read -0.8 ps
+flat). Its wall clock was 4 h 13 min, 3 h 47 min of it running. The top is
+routed once, on the partition's early views, in 13 passes to 0 markers;
+the partition in 12. The one open row, in signoff/pending, is the route
+convergence goal of about ten passes at each level (route_passes, the
+project's own). RTL freeze is declared from commit a603faf on: later RTL
+changes need a reason from a report, a review or a failing test (438767e,
+the crossbar's gathers, came from the top's global-route overflow). The die
+of each level is given in doc/plan.rst, "Sizes at RTL freeze", and is also
+a locked goal (`die_area_um2`).
 
-**Status: not signed off at HEAD.** The records of record, part-route-5
-(partition) and top-eco-10 (top), both signed off (SIGNOFF PASS) with flat
-timing over both passing (flat-12), were built over three sessions by the
-flow before 6beb5f8, whose top was routed three times. The flow at HEAD
-routes the top once, on the partition's early views, and `make signoff`
-builds both levels side by side. Its first such run, release-3
-(runs/release-3.rst, in the build folder, not from a clean clone), took
-the partition to SIGNOFF PASS (setup +12.5 ps, hold +5.5 ps, against +3.6
-and +0.6 in part-route-5), with its scan and targets checks passing. The top
-routed in 13 passes to 0 markers in 2 h 8 min at 9 threads, and its
-sign-off ended SIGNOFF FAIL with 28 checks passed: slew 388.8 ps at two
-partition input buffers on one net, and shift-mode hold -0.09 ps at FF on
-one AXI4-Lite input; flat timing fails all four sessions on those slews
-and on a func SS setup path into u_part2's scan input (-28.2 ps). The
-misses stand in signoff/pending. RTL freeze is declared from commit a603faf
-on: later RTL changes need a reason from a report, a review or a failing
-test (438767e, the crossbar's gathers, came from the top's global-route
-overflow). The die of each level is given in doc/plan.rst, "Sizes at RTL
-freeze", and is now also a locked goal (`die_area_um2`).
-
-The partition's flow now moves its port buffers beside their pins, repairs
-slew 30% under the limit and finishes from a metal-free ECO that swaps
-threshold flavours for setup and slew (flow/common/vt_eco.tcl). Built that
-way from synthesis, it signs off (SIGNOFF PASS, part-route-5,
-runs/part-route-5.rst): setup +3.6 ps, hold +0.6 ps, worst slew 248.7 ps,
-0 router markers, DRC and LVS clean. Its views carry its on-chip variation
-at its inputs (runs/top-eco-3.rst).
-
-The top of record is top-eco-10 (runs/top-eco-10.rst), the top's whole
-flow on part-route-5's views: top-drt-6's floor plan, placement and route
-(runs/top-drt-6.rst, north pins on a span centred on the spine, doc/plan.rst,
-"Floorplan"), the routed ECO of top-eco-9 (runs/top-eco-9.rst, with the
-long input ports' buffers in the middle of their runs,
-flow/spb/port_buffers.tcl), then the ECO's closing session
-(flow/spb/eco_fix.tcl, from f16dbde), the metal-free ECO and finish. The
-closing session repairs shift-mode hold at FF with that corner alone
-loaded, as sign-off times it (34 buffers), and routes on from the routed
-ECO's wires: its 22 passes took the 9 markers that the routed ECO's 17
-passes had left to 0, in 2 hours. Its first recorded sign-off run, with
-top-eco-9's pending rows still in place, ended in SIGNOFF FAIL with 26
-checks passed, failing routing, LVS and slack only on those rows, under
-which nothing failed any more; with the rows removed, the second recorded
-run ends in SIGNOFF PASS. Setup +6.4 ps at SS, hold +25.8 ps (SS) and
-+3.4 ps (FF, shift mode) at worst, 0 router markers, 0 opens and shorts,
-worst slew 317.4 ps, DRC, macros (part-route-5's abstract), IR (1.03%) and
-the clock checks pass.
-
-Flat timing on part-route-5 and top-eco-10 (flat-12, `make
-check-flat-timing`) passes all four sessions: setup +6.4 ps at SS, hold
-+24.6 ps at SS and +0.6 ps at FF in both modes, no pin over its slew limit
-in the top or any partition copy, and every port register's clock within
-its bound.
+release-4's figures: partition setup +12.5 ps, hold +5.5 ps (FF), worst
+slew 234.6 ps; top setup +12.9 ps, hold +5.4 ps (func FF) and +3.9 ps
+(shift FF, axi_wvalid to u_axi/w_held_reg), worst slew 279.6 ps; flat
+setup +9.9 ps, hold +2.7 ps (shift SS) and +5.4 ps (FF). The earlier
+records of record, part-route-5 and top-eco-10 with flat-12, were built
+over three sessions by a flow that routed the top three times
+(runs/top-eco-10.rst); release-3 (runs/release-3.rst) was the first
+`make signoff` of the one-route flow, in the build folder, and failed at
+the top on slew at partition inputs and on shift-mode hold.
 
 ## Targets and results
 
-The run of each figure is named, with its record in runs/. part-route-5 is
-the partition's flow and sign-off run as committed (runs/part-route-5.rst).
-top-eco-10 is the top's latest sign-off run, its whole flow on
-part-route-5's views (runs/top-drt-6.rst, runs/top-eco-9.rst,
-runs/top-eco-10.rst). flat-12 is flat timing on part-route-5 and
-top-eco-10. Slack and power that involve an SRAM rest on the typical-only
-fakeram model and are estimates.
+The run of each figure is named, with its record in runs/. release-4 is
+`make signoff` from a clean clone at both levels (runs/release-4.rst), and
+flat-14 its flat timing. Slack and power that involve an SRAM rest on the
+typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`) | met |
-| shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +3.6 ps (op_valid into u_op_queue's clock gate); top +6.4 ps (u_shuffle/out_beat[0]_reg to u_modes/following_entry[7]_reg) | part-route-5, top-eco-10 | met |
-| hold at SS and FF | no negative slack | partition +24.6 ps SS, +0.6 ps FF; top func +25.8 ps SS, +6.3 ps FF, shift +25.8 ps SS, +3.4 ps FF (axi_wvalid to u_axi/w_held_reg) | part-route-5, top-eco-10 | met |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | part-route-5, top-eco-10 | met |
-| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.4 ps at SS | part-route-5 | met at the partition |
-| SLVT share per level | at most 28% | partition 1.36%, top 1.06% (`make check-targets-*`) | part-route-5, top-eco-10 | met |
-| partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | part-route-5 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | top-eco-10 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | top-eco-10 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | top-eco-10 | met |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | part-route-5, top-eco-10 | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.29%; top 1.03%; both levels 1.32% (`make check-ir-levels`) | part-route-5, top-eco-10 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 34.7 ps; top 47.7 ps | part-route-5, top-eco-10 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 248.7 ps); top passes (worst 317.4 ps, u_shuffle/u_crossbar/out_data[211]_reg/D) | part-route-5, top-eco-10 | met |
-| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS clean; top: 0 router markers, DRC and LVS pass | part-route-5, top-eco-10 | met |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | part-route-5, top-eco-10 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-12: all four sessions pass; setup +6.4 ps (func SS), hold +24.6 ps SS and +0.6 ps FF in both modes, no pin over its slew limit at either level, every port register clock within its bound (`make check-flat-timing`) | flat-12 | met |
-| coverage | 90% lines and branches | 100% and 100% at both levels | bench-2, part-route-5, top-eco-10 | met |
-| partition cells | planned 26,000 | 35,275 at synthesis | part-route-5 | over the plan |
+| throughput, conflict-free FMA and SHFL streams | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`), release-4 sign-off figures | met |
+| shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`), release-4 sign-off figures | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +12.5 ps (gen_collector[1].u_collector/present[7]_reg to u_lane_low/operand_c[8]_reg); top +12.9 ps (u_shuffle/u_staging/slot_valid[11]_reg to u_shuffle/u_crossbar/out_data[209]_reg) | release-4 | met |
+| hold at SS and FF | no negative slack | partition +21.5 ps SS, +5.5 ps FF (op_const[15] to u_op_queue/held_op[15]_reg); top func +18.3 ps SS, +5.4 ps FF, shift +17.8 ps SS, +3.9 ps FF (axi_wvalid to u_axi/w_held_reg) | release-4 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | release-4 | met |
+| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.8 ps at SS | release-4 | met at the partition |
+| SLVT share per level | at most 28% | partition 1.22%, top 1.53% (`make check-targets-*`) | release-4 | met |
+| partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | release-4 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | release-4 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | release-4 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | release-4 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | release-4 | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.28%; top 1.03% (VSS), 0.94% (VDD); both levels 1.32% (`make check-ir-levels`) | release-4 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 31.8 ps; top 46.1 ps | release-4 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 234.6 ps); top passes (worst 279.6 ps, u_shuffle/u_crossbar/out_data[243]_reg/D), partition inputs included | release-4 | met |
+| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, DRC and LVS pass | release-4 | met |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | release-4 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-14: all four sessions pass; setup +9.9 ps (func SS), hold +17.9 ps (func SS), +2.7 ps (shift SS), +5.4 ps FF in both modes, no pin over its slew limit at either level (`make check-flat-timing`) | flat-14 | met |
+| coverage | 90% lines and branches | 100% and 100% at both levels | release-4 | met |
+| mutants | sign-off's bars (85% all, 70% control) | partition 27 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | release-4 | met |
+| route convergence | about ten detailed-route passes a level | top 13, partition 12 | release-4 | open (signoff/pending) |
+| partition cells | planned 26,000 | 35,275 at synthesis | release-4 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Closed and open
@@ -118,34 +93,39 @@ pinned per stage. Adding release-3's stage times along its critical path
 (the partition to its global route, the top's stages, route and metal-free
 ECO, finish, sign-off run and flat timing) gives about 3 h 25 min from
 synthesis, 2 h 25 min of it the top's hold stage, route and ECO; that is
-an estimate for a clean run, which has not been made.
+an estimate, made before release-4 ran one (4 h 13 min of wall clock).
 
-Open at HEAD (signoff/pending, release-3):
+Closed in release-4 (runs/release-4.rst): `make signoff` from a clean
+clone signs off both levels (SIGNOFF PASS) with every project check
+passing, in 4 h 13 min of wall clock. Its fixes, each at the cause that
+release-3 showed: the partition's views give each input pin the standard
+cells' slew limit, so the top's repairs and sign-off judge slew at
+partition inputs (u_part2's scan_in[1] had read 322.9 ps, unjudged); the
+hold stage buffers slow partition pins again in a session of its own and
+repairs slew and setup last, so no slew pin is over at sign-off (worst
+279.6 ps); shift-mode hold at FF on the AXI4-Lite inputs is repaired with
+20 ps of margin, from release-3's measured loss of 18.3 ps, and reads
++3.9 ps at sign-off; the shift-mode clock swaps time FF alone, as sign-off
+does; the top's extraction waits for the partition's final abstract; the
+top's metal-free ECO takes output port paths to 20 ps of setup, since flat
+timing's port reference register came 15.3 ps before the views' (flat-14
+passes, +9.9 ps at worst); the top's margins are derived in doc/plan.rst,
+"Flow and margins". test=shuffle now catches the shuffle writeback's
+release guard stuck at 1 in u_part1 (top mutants 30 of 30).
 
-- The top's slew at two partition input buffers on part_op_data[47]
-  (388.8 ps). The hold stage's functional SS session repairs slew on its
-  own global route; the three sessions after it route every net again and
-  repair no slew, and the hold stage's database reads that pin at 336.3 ps.
-  A probe with repair_design -max_wire_length 120 in that session added
-  436 buffers in 285 nets and left setup at -39.0 ps, so it was not taken.
-  The hold stage now ends with a session at SS that repairs slew and setup
-  again (7 buffers in 18 nets, setup +12.8 ps and no slew pin over on
-  release-3's hold database, hold at FF from 8.0 to 6.9 ps in the
-  functional mode and from 8.1 to 6.7 ps in shift mode); it has not yet
-  been through a route.
-- Shift-mode hold at FF, -0.09 ps at u_axi/aw_word[7]_reg/D: the hold
-  stage read that path at +10.0 ps on its global route, and the route took
-  18.8 ps, more than the 8 ps margin.
-- Flat timing: the slews above, and func SS setup -28.2 ps from scan_in[9]
-  into u_part2's scan chain, where a slow top wire (308.5 ps at
-  u_part2/hold5008/A) meets nine partition hold buffers; the top's view
-  reads +20.1 ps there.
-- `make signoff` from a clean clone has not run end to end; release-3 reused
-  the synthesis and the early stages that release-1 had built from the same
-  inputs. The top's hold loss from its hold stage to the route is
-  measured (5.6 ps at most on register paths, 18.3 ps on shift-mode
-  AXI4-Lite inputs, runs/release-3.rst); its setup margin is not yet
-  derived.
+Open at HEAD (signoff/pending):
+
+- Route convergence (route_passes, the project's own row): the top needs
+  13 detailed-route passes to 0 markers and the partition 12, against
+  about ten. The top's last markers lie in the spine's middle on staging
+  slot clock roots and crossbar gather nets (runs/spb_congestion_release-4.png).
+- The bench does not catch the shuffle release guard's mutant when it is
+  made in every partition copy, since the interface allows the release
+  order that it gives (runs/bench-2.rst); the partition's sign-off
+  mutants leave 3 of 30 and 2 of 20, above the bars.
+- Margins at sign-off: shift-mode hold at FF +3.9 ps and flat shift-mode
+  hold at SS +2.7 ps are the smallest; the AXI4-Lite inputs lost about
+  16 ps of their 20 ps from the hold stage to sign-off.
 
 The earlier history follows.
 
@@ -437,3 +417,7 @@ takes the lengths of chains 0 to 15 from build/spb_part/scan_chains.txt,
 through the partition pins that its scan ports reach. Step logs are kept in
 build/make_signoff/, and `SIGNOFF_ARGS` passes options such as `--record` to
 both sign-off runs.
+
+release-4 ran `make signoff` from a clean clone in 4 h 13 min of wall
+clock, in three parts from the stages that its two fixes changed
+(runs/release-4.rst, with the stage times and threads).
