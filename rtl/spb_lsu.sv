@@ -305,7 +305,8 @@ module spb_lsu
       write_pointer <= write_pointer + ENTRY'(take);
       if (pop) begin
         read_select <= {read_select[RETURN_QUEUE-2:0], read_select[RETURN_QUEUE-1]};
-      end      count <= count + (ENTRY+1)'(take) - (ENTRY+1)'(pop);
+      end
+      count <= count + (ENTRY+1)'(take) - (ENTRY+1)'(pop);
     end
   end
 
@@ -350,19 +351,26 @@ module spb_lsu
   // already granted. A beat that uses a credit but is dropped frees it again.
   // A pulse is not shown in a cycle where the neighbor is seen down, since
   // the count it added is dropped at the next edge.
+  // The count rises at the edge that loads the pulse, but the neighbor can
+  // spend that credit only on a beat sampled two edges later. A beat is
+  // therefore judged against the count less the pulse on the port and the
+  // one before it.
   logic [ENTRY:0] granted;
   logic           grant_credit;
   logic           credit_pulse;
+  logic           credit_pulse_previous;   // pulse of the previous cycle
 
-  assign credit_held = granted != '0;
+  assign credit_held = granted > (ENTRY+1)'(credit_pulse) + (ENTRY+1)'(credit_pulse_previous);
   assign grant_credit = peer_up && (count + granted) != (ENTRY+1)'(RETURN_QUEUE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
+      credit_pulse_previous <= 1'b0;
       granted <= '0;
     end else begin
       credit_pulse <= grant_credit;
+      credit_pulse_previous <= credit_pulse;
       if (!peer_up) begin
         granted <= '0;
       end else begin
