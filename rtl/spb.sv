@@ -96,6 +96,7 @@ module spb (
   logic         core_rst_n_int;
   logic         axi_rst_n_int;
   logic         divider_stop;
+  logic         axi_cleared;
   logic         axi_clk;
   logic         phase;
   logic [2:0]   ctrl;
@@ -138,6 +139,7 @@ module spb (
     .axi_clk        (axi_clk),
     .core_rst_n     (core_rst_n),
     .axi_rst_n      (axi_rst_n),
+    .axi_cleared    (axi_cleared),
     .core_rst_n_int (core_rst_n_int),
     .axi_rst_n_int  (axi_rst_n_int),
     .divider_stop   (divider_stop)
@@ -406,7 +408,8 @@ module spb (
     .fault_clear   (fault_clear),
     .counter_clear (counter_clear),
     .fault         (fault),
-    .counters      (counters)
+    .counters      (counters),
+    .cleared       (axi_cleared)
   );
 
 endmodule

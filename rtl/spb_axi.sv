@@ -30,7 +30,8 @@ module spb_axi (
   output logic [8:0]   fault_clear,     // held for one axi_clk cycle
   output logic [9:0]   counter_clear,
   input  logic [8:0]   fault,
-  input  logic [319:0] counters         // counter i in bits 32i+31:32i
+  input  logic [319:0] counters,        // counter i in bits 32i+31:32i
+  output logic         cleared          // every reset register at its reset value
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5350_4231;
@@ -242,5 +243,14 @@ module spb_axi (
     rerr_q  <= rst_n & ~read_mapped;
     rdata_q <= read_value;
   end
+
+  // RESET STATE
+  // The divider stops only once this is high. The response error bits and
+  // the read data are left out, since nothing reads them while no response
+  // is valid.
+  assign cleared = ~aw_held & ~w_held & ~bvalid_q & awready_q & wready_q
+                 & ~ar_held & ~rvalid_q & arready_q
+                 & (ctrl == 3'b111)
+                 & ~|fault_clear & ~|counter_clear;
 
 endmodule

@@ -4,13 +4,13 @@ module spb_reset (
   input  logic       axi_clk,
   input  logic       core_rst_n,
   input  logic       axi_rst_n,
+  input  logic       axi_cleared,       // AXI4-Lite registers at their reset values
   output logic       core_rst_n_int,    // top core logic and partitions
   output logic       axi_rst_n_int,     // AXI4-Lite block
   output logic       divider_stop
 );
 
   logic core_copy_axi_rst_n;
-  logic axi_rst_n_late;
 
   // CORE DOMAIN
   spb_sync u_core_sync (
@@ -26,12 +26,6 @@ module spb_reset (
     .q   (axi_rst_n_int)
   );
 
-  // Set at the edge where the AXI4-Lite registers first sample their reset,
-  // so the clock is never stopped before that block has been cleared.
-  always_ff @(posedge axi_clk) begin
-    axi_rst_n_late <= axi_rst_n_int;
-  end
-
   // AXI RESET SEEN FROM THE CORE
   // This copy gets core edges while axi_clk is stopped, so the divider
   // restarts when axi_rst_n is released even if the core is still in reset.
@@ -42,9 +36,13 @@ module spb_reset (
   );
 
   // DIVIDER STOP
+  // The stop waits for the AXI4-Lite registers to hold their reset values
+  // rather than for a count of axi_clk edges. A register that counted those
+  // edges could power up as if they had passed and stop the divider before
+  // the block had been cleared.
   assign divider_stop = ~core_rst_n_int
                       & ~core_copy_axi_rst_n
                       & ~axi_rst_n_int
-                      & ~axi_rst_n_late;
+                      & axi_cleared;
 
 endmodule
