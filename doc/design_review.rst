@@ -228,9 +228,11 @@ specification alone.
        the AXI synchronizer asserts, before any ``axi_clk`` edge samples
        it, so CTRL keeps its old value through a long reset of both.
      - moderate
-     - The RTL already stops the divider one ``axi_clk`` edge after the
-       AXI internal reset asserts; the plan's text was wrong and is
-       corrected.
+     - The divider stops only when both core copies and the AXI internal
+       reset are asserted and every AXI4-Lite register that the reset
+       clears holds its reset value. A stop on the AXI reset's own
+       ``axi_clk`` registers could hold from power-up, before any edge, with
+       CTRL at its power-up value.
      - ``test=reset_both`` (CTRL read after every release order; divider
        stopped in a long overlap)
    * - R2

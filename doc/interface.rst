@@ -413,7 +413,10 @@ is asserted from edge E+1 and the partitions' from edge E+2, with one edge
 more when the pin changes close to an edge. Release is delayed by the same
 number of edges. A domain is in reset while its internal reset is asserted;
 its registers clear at the first edge that samples it. ``axi_rst_n`` acts in the same way on the AXI4-Lite
-block, counted in ``axi_clk`` edges.
+block, counted in ``axi_clk`` edges. After a power-up with both pins low, the
+AXI4-Lite block is cleared before the divider stops, whatever the power-up
+state, but its release can come one ``axi_clk`` edge early when the divider
+stopped before its first edge.
 
 Minimum lengths. ``core_rst_n`` must stay low for at least 8 core cycles and
 ``axi_rst_n`` for at least 4 ``axi_clk`` cycles (8 core cycles). These cover

@@ -113,10 +113,16 @@ Resets
 
 Each reset pin goes through a two-stage ``spb_sync`` on its own clock, which
 asserts and releases at clock edges only. A ``core_clk`` copy of each reset
-drives the divider. The divider is cleared only while both core copies are
-asserted and the AXI domain's own reset has been sampled by one
-``axi_clk`` edge, so ``axi_clk`` stops only after the AXI4-Lite block has been
-cleared, and starts again as soon as either reset is released. All other registers reset synchronously, which
+drives the divider. The divider is cleared only while both core copies and
+the AXI domain's own reset are asserted and every AXI4-Lite register that the
+reset clears holds its reset value (the block's ``cleared`` output). So
+``axi_clk`` stops only once the AXI4-Lite block is in its reset state,
+whatever state the registers power up in, and starts again as soon as either
+reset is released. A stop that waited for a count of ``axi_clk`` edges would
+rest on registers that can power up as if the count had passed. In the rare
+power-up where the stop holds before the first ``axi_clk`` edge, the AXI
+synchronizer's first stage keeps its power-up value, and the AXI4-Lite block
+can then leave reset one ``axi_clk`` edge early. All other registers reset synchronously, which
 lets every register but the synchronizer stages be a scan flop. The
 partitions take the top's synchronized core reset through one more register
 of their own.
