@@ -153,7 +153,8 @@ opcode:
 - ST: tag ``{warp, rb}``, after the last beat of ``rb`` has been read in that
   partition, or when the store is lost.
 
-Releases of one partition may come in any order. The front end joins the
+Releases of one partition may come in any order, except that releases with
+the same tag leave a partition in op order. The front end joins the
 four streams: an op is complete when all four partitions have released it.
 The block does not check hazards between ops. The front end must keep to
 these rules, and the results are undefined if it does not:
@@ -205,11 +206,15 @@ op_rel{p}_tag     out    8      ``{warp[2:0], register[4:0]}``
 ================  =====  =====  ============================================
 
 ``op_ready`` is low while the core is in reset and while ``CTRL.op_enable``
-is 0. Otherwise it falls only when the ingress buffers could fill; ops are
-then neither lost nor reordered. The release ports have no ready: the front
-end must take one release per partition in every cycle. An op that is
-accepted while ``op_ready`` is high is always executed, whatever happens to
-``op_ready`` later.
+is 0, where ``op_ready`` and ``fill_ready`` follow a CTRL write performed at
+``axi_clk`` edge W from edge W+2 on; an op or a fill can still be accepted
+at W+1. Otherwise ``op_ready`` falls only when the ingress buffers could
+fill; ops are then neither lost nor reordered. The release ports have no
+ready: the front end must take one release per partition in every cycle. An
+op that is accepted while ``op_ready`` is high is always executed, whatever
+happens to ``op_ready`` later. ``op_valid`` and ``fill_valid`` may fall, and
+the offer change, before a transfer; the block takes what is offered at the
+edge of the transfer.
 
 Constant fill port
 ~~~~~~~~~~~~~~~~~~
@@ -230,8 +235,11 @@ point where it can wait, and carries the value with it. It sees every fill
 accepted at an edge before A, and none accepted at A or later. The order of
 fills to the same row is kept. A constant whose row has never been filled is
 undefined. ``fill_ready`` is low while the core is in
-reset and while ``CTRL.fill_enable`` is 0; a new fill can be accepted every
-second cycle at most.
+reset and while ``CTRL.fill_enable`` is 0 (a CTRL write acts as under
+`Op group`_); a new fill can be accepted every second cycle at most. A fill
+waits in the fill buffer only while constant reads take its bank; a fill
+still waiting when a core reset clears the buffer is dropped, and its row
+keeps its old contents.
 
 Load-store ports
 ~~~~~~~~~~~~~~~~
@@ -271,7 +279,9 @@ levels high.
 Link-up. ``ls{p}_up`` is low while the partition is in reset and rises at the
 first edge after its reset ends. The link is up while both levels are high. When
 the partition sees the link come up, it grants one return credit per cycle
-until every free entry is granted. A side "sees" a level as it sampled it at
+until every free entry is granted: the first at edge U+2, where U is the
+edge at which it first samples both levels high, or later if its load return
+queue is full then. A side "sees" a level as it sampled it at
 the previous edge. Either side counts a credit pulse only at an edge where it
 samples both levels high, and sends a beat or a credit only in a cycle after
 an edge at which it sampled both high. A side that sees the other side's
@@ -287,8 +297,9 @@ outstanding load of that partition. A beat that matches nothing, or that
 comes without a credit, is dropped and sets ``ls_stray[p]``. A beat sampled
 while ``ls{p}_peer_up`` is low is ignored and sets no fault. A load is
 outstanding from its first request beat until its fourth return beat has
-been taken. Each partition keeps up to eight loads outstanding; a further LD
-waits.
+been taken. The neighbor returns beat b of a load only after it has received
+request beat b. Each partition keeps up to eight loads outstanding; a further
+LD waits.
 
 Loss of the link
 ~~~~~~~~~~~~~~~~
@@ -303,6 +314,10 @@ When partition p sees ``ls{p}_peer_up`` fall:
 - a lost ST releases its ``rb`` at once, unless it was released already
   because ``rb`` had been read;
 - ``ls_lost[p]`` is set once for the event when any load or store was lost.
+
+A store is lost only when some of its beats had not left; one whose last
+beat left in the cycle in which the neighbor's level fell is not. What the
+neighbor does with requests it had taken is its own business.
 
 An LD or ST that has sent no beat waits until the link is up again and then
 runs normally, reading its sources again from beat 0.
@@ -325,7 +340,7 @@ axi_bready        in     1
 axi_bresp         out    2      0 OKAY, 2 SLVERR
 axi_arvalid       in     1      read address valid
 axi_arready       out    1
-axi_araddr        in     12
+axi_araddr        in     12     byte address; bits 1:0 are ignored
 axi_rvalid        out    1
 axi_rready        in     1
 axi_rdata         out    32
@@ -360,8 +375,13 @@ offset   name             kind  reset    function
 0x01C    SHFL_COUNT       WC    0        SHFL issued
 0x020    LDST_COUNT       WC    0        LD and ST issued
 0x024    FILL_COUNT       WC    0        fills accepted
-0x030    BANK_WAIT0..3    WC    0        at 0x030 + 4p: cycles in which
-                                         partition p had a bank request wait
+0x030    BANK_WAIT0..3    WC    0        at 0x030 + 4p: cycles in which a
+                                         collector read or a write waited at
+                                         a bank of partition p while the
+                                         bank served another; a collector
+                                         reads its own sources in one bank
+                                         one after another, which does not
+                                         count
 =======  ===============  ====  =======  ======================================
 
 Kinds: RO read-only (writes are ignored and answered OKAY), RW read-write,
