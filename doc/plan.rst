@@ -56,17 +56,23 @@ Throughput
 ----------
 
 An FMA reads 12 beats and writes 4 in each partition, and four banks give 16
-accesses in four cycles. One warp instruction every four cycles is therefore
-reached only when the stream loads every bank equally and no access waits at
-a bank for another. That is the plan's reading of "sources avoid bank conflicts",
-and it is judged cycle by cycle.
+accesses in four cycles, so one warp instruction every four cycles needs a
+stream that loads every bank equally. The plan reads "sources avoid bank
+conflicts" as the two streams of the workload (``test=workload``), each over
+warps 0 to 7 in turn:
+
+- FFMA after FFMA, with ``ra``, ``rb``, ``rc`` and ``rd`` in banks 0, 1, 2
+  and 3, offered back to back;
+- SHFL after SHFL, with ``ra`` in bank 0 and ``rd`` in bank 1, offered one
+  every four cycles.
 
 A collector receives its op at A+5 and reads beats 0 to 3 of its sources at
 A+6 to A+9. Beat b is dispatched to the FMA lanes as soon as beat b of all
 three sources is present, so a collector is free about seven cycles after it
 was filled. Two collectors then keep one instruction every four cycles when
 nothing waits, with about one cycle to spare; the workload measures 250
-instructions per 1000 cycles at two collectors (runs/bench-1.rst). With only
+instructions per 1000 cycles on each of the two streams at ``COLLECTORS`` =
+2, the built value, for which the figure holds (runs/bench-1.rst). With only
 two collectors, an LD or ST that waits for load-store credits holds one of
 them, and arithmetic ops then issue about once every seven or eight cycles;
 this is the lower issue rate under conflicts that the hand-off sheet accepts
