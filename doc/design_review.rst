@@ -47,9 +47,9 @@ First review
        warps puts shuffle k's writes on the bank that shuffle k+3 reads; the
        best schedule takes 17 cycles.
      - serious
-     - The 14-cycle limit holds on the stream defined in doc/interface.rst
-       ("Timing of the shuffle path"), the throughput figure on the streams
-       of doc/plan.rst ("Throughput"). Here shuffle k's ``rd`` lies in the
+     - The 14-cycle limit holds on the stream defined in the interface
+       specification ("Timing of the shuffle path"), the throughput figure
+       on the streams of the plan ("Throughput"). Here shuffle k's ``rd`` lies in the
        bank of ``ra`` of shuffles k+1 and k+3, so the stream falls outside
        both and its latency is reported but not held to 14 cycles.
      - ``test=drift`` (results checked, worst latency printed)

@@ -206,8 +206,8 @@ op_rel{p}_tag     out    8      ``{warp[2:0], register[4:0]}``
 ================  =====  =====  ============================================
 
 ``op_ready`` is low while the core is in reset and while ``CTRL.op_enable``
-is 0, where ``op_ready`` and ``fill_ready`` follow a CTRL write performed at
-``axi_clk`` edge W from edge W+2 on; an op or a fill can still be accepted
+is 0. ``op_ready`` and ``fill_ready`` follow a CTRL write performed at
+``axi_clk`` edge W from edge W+2 on, so an op or a fill can still be accepted
 at W+1. Otherwise ``op_ready`` falls only when the ingress buffers could
 fill; ops are then neither lost nor reordered. The release ports have no
 ready: the front end must take one release per partition in every cycle. An

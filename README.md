@@ -52,7 +52,7 @@ typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput at `COLLECTORS` = 2 on the plan's streams (FFMA with ra, rb, rc, rd in banks 0 to 3; SHFL with ra in bank 0, rd in bank 1; doc/plan.rst, "Throughput") | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`), release-4 sign-off figures | met |
+| throughput at `COLLECTORS` = 2 on the plan's streams (FFMA with ra, rb, rc, rd in banks 0 to 3; SHFL with ra in bank 0, rd in bank 1; the plan, "Throughput") | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`), release-4 sign-off figures | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`), release-4 sign-off figures | met |
 | setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +12.5 ps (gen_collector[1].u_collector/present[7]_reg to u_lane_low/operand_c[8]_reg); top +12.9 ps (u_shuffle/u_staging/slot_valid[11]_reg to u_shuffle/u_crossbar/out_data[209]_reg) | release-4 | met |
 | hold at SS and FF | no negative slack | partition +21.5 ps SS, +5.5 ps FF (op_const[15] to u_op_queue/held_op[15]_reg); top func +18.3 ps SS, +5.4 ps FF, shift +17.8 ps SS, +3.9 ps FF (axi_wvalid to u_axi/w_held_reg) | release-4 | met |
