@@ -4,15 +4,19 @@
 # placement and the slow corner, each minimum at the nearest placement and the
 # fast corner.
 #
-# Floorplan: die 312 x 234 um, spine from x = 135 to 177 um with the crossbar
-# at the die centre, partitions of 133 x 103 um, u_part0 and u_part1 west in
-# R0, u_part3 and u_part2 east in MY. Partition pins face the spine: the
-# load-store port at the north end of that edge, the other groups 26 to 72 um
-# above the partition's south edge, with the op pins lowest.
+# Floorplan: die 342.144 x 256.5 um, partitions of 142.182 x 110.7 um in
+# channels of 11.7 um, spine from x = 148.2 to 194.0 um, die centre at
+# (171.1, 128.3) um. u_part0 and u_part1 are placed west in R0 at y = 134.0 and
+# 11.7 um, u_part3 and u_part2 east in MY, so every pin edge faces the spine.
+# Partition pins, measured up from the partition's south edge: load-store
+# 78.5 to 108.7 um, release and status 75.2 to 77.4, core_rst_n 74.8, scan
+# 73.0 to 74.6, shuffle 47.2 to 72.8, op data 28.2 to 47.0, op_ready and
+# op_valid 28.0. The 907 north pins run from x = 80.2 to 261.6 um, 31.2 um
+# for each load-store port, and the scan pins leave south under the spine.
 #
 # Slow corner, 5% late derate:
 #   repeated wire      0.84 ps/um (RVT BUFx8 every 100 um on M5, 19 ohm and
-#                      0.17 fF per um), plus 30 ps for the repeater at the pin
+#                      0.17 fF per um), plus 30 ps for the buffer at the pin
 #   top register       86 ps clock to output, 40 ps setup (SDFHx1, RVT)
 #   clock skew         30 ps between the top's and the partition's registers
 # Fast corner, 5% early derate:
@@ -25,20 +29,22 @@
 #                             min = wire - hold - skew
 # Port passed through the top max = top budget + skew + wire
 #                             min = top minimum - skew + wire
+# Partition share             period - 30 ps of setup uncertainty - max,
+#                             the partition's own time (1081 - max)
 #
-# ports             top end                    nearest     farthest     top logic  min   max
-# op_data op_const  fan-out register           u_part0  10 u_part1 190   30         -5   340
-# op_valid          issue gate after op_ready  u_part0  10 u_part1 190   see below  -5   785
-# op_ready          issue gate, then op_valid  u_part0  10 u_part1 190   see below -35   790
-# core_rst_n        partition reset registers  u_part1  20 u_part0 215    0         -5   330
-# shf_in shf_credit crossbar output register   each     10 each      90   0         -5   225
-# shf_out           staging slots              each     10 each      90  90        -35   270
-# rel               release register           u_part0  10 u_part1 185   30        -35   290
-# fault evt         status registers           u_part0  10 u_part1 185  100        -35   360
-# ls inputs         north pins, 500 ps         u_part3  20 u_part1 210    -        -30   740
-# ls outputs        north pins, 445 ps         u_part3  20 u_part1 210    -        -30   685
-# scan, functional  south pins, 445 ps         u_part1  40 u_part0 220    -        -30   690
-# scan, shift       south pins, 4000 ps        u_part1  40 u_part0 220    -        -30  4245
+# ports             top end                     nearest    farthest   top logic  min   max  share
+# op_data op_const  fan-out register            u_part0 10 u_part2 187    30      -5   335   746
+# op_valid          issue gate after op_ready   u_part0 10 u_part2 168  see below  -5   770   311
+# op_ready          issue gate, then op_valid   u_part0 10 u_part2 168  see below -35   770   311
+# core_rst_n        core reset synchronizer     -          -          see below  -5   700   381
+# shf_in shf_credit crossbar output register    each    10 u_part0 102    30      -5   265   816
+# shf_out           staging slots               each    10 u_part0 102    90     -35   280   801
+# rel               release register            each    10 u_part1 214    30     -35   310   771
+# fault evt         status registers            each    10 u_part1 214   100     -35   380   701
+# ls inputs         north pins, 500 ps          u_part3 14 u_part2 218     -     -30   745   336
+# ls outputs        north pins, 445 ps          u_part3 14 u_part2 218     -     -30   690   391
+# scan, functional  south pins, 445 ps          u_part1 85 u_part0 254     -     -30   720   361
+# scan, shift       south pins, 4000 ps         u_part1 85 u_part0 254     -     -30  4275  5695
 #
 # Top logic: 30 ps for a branch to several loads or one gate, 90 for the
 # twelve staging slots of a bit and the slot decode into their clock gates,
@@ -46,32 +52,44 @@
 #
 # The top drives op_valid straight from its issue gate, which ANDs the four
 # op_ready pins, so one cycle runs from a partition's op_ready register over
-# the spine and back into every partition. The top keeps 30 ps of skew, two
-# 190 um wires, 50 ps for the gate and 30 ps for its four-way branch. Of the
-# rest, a partition gets 291 ps from its clock to op_ready, where the reset
-# register's branch into the port gate must stay short, and 296 ps from
-# op_valid to its registers.
+# the spine and back into every partition. The gate may sit anywhere between
+# the four op_ready pins, which lie 45.8 um apart across the spine and
+# 122.3 um apart along it, so each wire is at most 168 um. The top keeps
+# 30 ps of skew, two such wires, 50 ps for the gate and 30 ps for its
+# four-way branch, 453 ps in all. Of the remaining 628 ps, a partition gets
+# 311 ps from its clock to op_ready and 311 ps from op_valid to its
+# registers, and 6 ps are left to the top.
 #
-# Fan-out and release registers may sit anywhere in the spine north of the
-# crossbar, the status registers beside the AXI4-Lite block, and the reset
-# registers by the clock pin. Each partition's staging slots and crossbar
-# outputs sit in its own quarter of the crossbar block, which makes the
-# shuffle wires equal in all four placements.
+# core_rst_n comes from the second stage of the top's core reset
+# synchronizer by the clock pin, whose net fans out through a buffer tree to
+# every core register of the top and to the four partition pins. On the last
+# layout the tree took the op_rel1_valid output 620 ps after the
+# synchronizer's clock, through one more gate, an output buffer and the wire
+# to the north edge. The budget takes those 620 ps, 30 ps of skew and 50 ps
+# for a partition pin one tree level deeper than that gate. Inside, the pin
+# feeds the partition's reset register and the port registers of op_ready,
+# rel_valid, shf_out_valid, ls_up and the link state through at most one
+# gate each, at most 47 um from the pin, which needs about 150 ps of the 381.
+#
+# Fan-out, release and status registers may sit anywhere in the spine. Each
+# partition's staging slots and crossbar outputs sit in its own quarter of
+# the crossbar block at the die centre, which keeps the shuffle wires alike
+# in all four placements.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set partition_budgets {
-  {op_data op_const}          input   -5  340
-  op_valid                    input   -5  785
-  op_ready                    output -35  790
-  core_rst_n                  input   -5  330
-  {shf_in_* shf_credit}       input   -5  225
-  shf_out_*                   output -35  270
-  rel_*                       output -35  290
-  {fault_* evt_*}             output -35  360
-  ls_*                        input  -30  740
-  ls_*                        output -30  685
+  {op_data op_const}          input   -5  335
+  op_valid                    input   -5  770
+  op_ready                    output -35  770
+  core_rst_n                  input   -5  700
+  {shf_in_* shf_credit}       input   -5  265
+  shf_out_*                   output -35  280
+  rel_*                       output -35  310
+  {fault_* evt_*}             output -35  380
+  ls_*                        input  -30  745
+  ls_*                        output -30  690
 }
 
 foreach {names direction min max} $partition_budgets {

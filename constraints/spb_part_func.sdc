@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] spb_part_budgets.tcl]
 
 # SCAN
 # Chain ends take the top's 445 ps plus the wire to the south edge.
-set_input_delay {*}$core -max 690 [get_ports scan_in*]
+set_input_delay {*}$core -max 720 [get_ports scan_in*]
 set_input_delay {*}$core -min -30 [get_ports scan_in*]
-set_output_delay {*}$core -max 690 [get_ports scan_out*]
+set_output_delay {*}$core -max 720 [get_ports scan_out*]
 set_output_delay {*}$core -min -30 [get_ports scan_out*]

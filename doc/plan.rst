@@ -390,6 +390,49 @@ port buffer and get 0.445 ns against ``core_clk``, like the load-store
 outputs.
 
 The partition has one set of port budgets, valid in all four placements and
-orientations: maximum delays from the slowest placement and minimum delays
-from the fastest, since the south partitions' load-store and op wires are
-about 150 um longer than the north ones'.
+orientations, counted in ps from the mean clock arrival at the partition's
+registers. We take each maximum from the farthest placement at SS and each
+minimum from the nearest placement at FF, on the frozen floorplan (die
+342.144 x 256.5 um, partitions of 142.182 x 110.7 um beside the 45.36 um
+spine). A wire costs 0.84 ps/um when repeated, plus 30 ps for the buffer at
+the partition pin, and the top's and the partition's registers are 30 ps
+apart in clock arrival. The share is what a partition keeps of the 1081 ps
+left after setup uncertainty (9970 ps in shift mode).
+
+==================  ==============================  ========  =====  =====  =====
+ports               source or end at the top        farthest  min    max    share
+==================  ==============================  ========  =====  =====  =====
+op_data, op_const   fan-out register, 4-way branch  187 um    -5     335    746
+op_valid            issue gate on op_ready pins     2 x 168   -5     770    311
+op_ready            issue gate, then op_valid       2 x 168   -35    770    311
+core_rst_n          core reset synchronizer, tree   tree      -5     700    381
+shf_in, shf_credit  crossbar output register        102 um    -5     265    816
+shf_out             twelve staging slots            102 um    -35    280    801
+rel                 release register                214 um    -35    310    771
+fault, evt          status set and counter logic    214 um    -35    380    701
+ls inputs           north pins, 500 ps              218 um    -30    745    336
+ls outputs          north pins, 445 ps              218 um    -30    690    391
+scan (func)         south pins, 445 ps              254 um    -30    720    361
+scan (shift)        south pins, 4000 ps             254 um    -30    4275   5695
+==================  ==============================  ========  =====  =====  =====
+
+Two rows need more than a wire:
+
+- ``op_valid`` is the top's issue gate, an AND of the four ``op_ready``
+  pins, so one cycle runs from a partition's ``op_ready`` register through
+  the spine into every partition. With the gate anywhere between the four
+  pins, each wire is at most 168 um, and the top takes 453 ps with skew,
+  gate and branch. The partition gets 311 ps on either side.
+- ``core_rst_n`` is the second stage of ``u_reset/u_core_sync``, whose net
+  fans out through a buffer tree to every core register of the top and the
+  four partition pins. On release-4 the tree took ``op_rel1_valid`` 620 ps
+  after the synchronizer's clock, through one more gate and the output
+  wire. The budget adds 30 ps of skew and 50 ps for a partition pin one
+  tree level deeper. Inside, the pin feeds the partition's reset register
+  and the port registers of its handshakes and link through at most one
+  gate each, at most 47 um away.
+
+The farthest placements are u_part2 for the op and load-store pins,
+u_part0 for the shuffle and scan pins, and u_part1 for the release and
+status pins. The nearest come within 10 to 14 um of their top end, except
+the scan pins (85 um), and every minimum is rounded down.

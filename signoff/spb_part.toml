@@ -41,54 +41,54 @@ reason = "the partition reads the constant value and the shuffle result from the
 # maxima from the farthest placement, minima from the nearest.
 [[timing.port]]
 name = ["op_data", "op_const"]
-input_ns = [-0.005, 0.34]
+input_ns = [-0.005, 0.335]
 
 # op_valid comes from the top's issue gate, which ANDs the four op_ready pins,
 # so the two budgets share one cycle.
 [[timing.port]]
 name = ["op_valid"]
-input_ns = [-0.005, 0.785]
+input_ns = [-0.005, 0.77]
 
 [[timing.port]]
 name = ["op_ready"]
-output_ns = [-0.035, 0.79]
+output_ns = [-0.035, 0.77]
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [-0.005, 0.33]
+input_ns = [-0.005, 0.7]
 
 [[timing.port]]
 name = ["shf_*"]
-input_ns = [-0.005, 0.225]
-output_ns = [-0.035, 0.27]
+input_ns = [-0.005, 0.265]
+output_ns = [-0.035, 0.28]
 
 [[timing.port]]
 name = ["rel_*"]
-output_ns = [-0.035, 0.29]
+output_ns = [-0.035, 0.31]
 
 [[timing.port]]
 name = ["fault_*", "evt_*"]
-output_ns = [-0.035, 0.36]
+output_ns = [-0.035, 0.38]
 
 # Load-store ports pass the top unregistered: the top's 500 and 445 ps plus the
 # wire to the north edge.
 [[timing.port]]
 name = ["ls_*"]
-input_ns = [-0.03, 0.74]
-output_ns = [-0.03, 0.685]
+input_ns = [-0.03, 0.745]
+output_ns = [-0.03, 0.69]
 
 # Chain ends: the top's 40% of the cycle plus the wire to the south edge.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [-0.03, 0.69]
-output_ns = [-0.03, 0.69]
+input_ns = [-0.03, 0.72]
+output_ns = [-0.03, 0.72]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [-0.03, 4.245]
-output_ns = [-0.03, 4.245]
+input_ns = [-0.03, 4.275]
+output_ns = [-0.03, 4.275]
 
 # The top drives every pin from a mid-size repeater, and each output sees one
 # repeater input behind a short stub of wire.
