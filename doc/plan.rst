@@ -436,3 +436,6 @@ The farthest placements are u_part2 for the op and load-store pins,
 u_part0 for the shuffle and scan pins, and u_part1 for the release and
 status pins. The nearest come within 10 to 14 um of their top end, except
 the scan pins (85 um), and every minimum is rounded down.
+
+The partition signs off against this table, and ``make check-budgets``
+holds the top's side of every pin of each copy to it at SS and FF.

@@ -2,7 +2,7 @@
 # Each step runs even when an earlier one failed; the summary line counts them.
 
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-xprop ci-view-margins ci-signoff-part ci-signoff-top ci-flow-part ci-early-part ci-early-top ci-floorplan
+CI_STEPS := ci-model ci-xprop ci-view-margins ci-budget-check ci-signoff-part ci-signoff-top ci-flow-part ci-early-part ci-early-top ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -50,3 +50,6 @@ ci-floorplan: place-spb_part
 
 ci-view-margins:
 	$(MAKE) --no-print-directory test-view-margins
+
+ci-budget-check:
+	$(MAKE) --no-print-directory test-budget-check

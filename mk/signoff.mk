@@ -26,6 +26,45 @@ check-flat-timing:
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL: $$failed of 4 sessions failed"; fi; \
 	test $$failed -eq 0
 
+# PORT BUDGETS AT THE TOP
+# The top's side of every partition pin against the partition's budget
+# table, in func mode at SS (maxima) and FF (minima), on sign-off's outputs
+# as flat timing reads them. At each corner a session on the partition's
+# netlist gives its mean register clock arrival behind its clock pin
+# (scripts/partition_clock_mean.tcl), and a session on the top's, with the
+# partition's final views, times each pin of every copy against its budget
+# (scripts/check_budgets.tcl).
+BUDGET_DIR := build/checks/budgets
+
+.PHONY: check-budgets test-budget-check
+
+check-budgets:
+	@rm -rf $(BUDGET_DIR)
+	@mkdir -p $(BUDGET_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "--- port budgets $$corner"; \
+	  env BUDGET_CORNER=$$corner BUDGET_OUT=$(BUDGET_DIR) timeout 1800 sta -no_init -exit scripts/partition_clock_mean.tcl \
+	    > $(BUDGET_DIR)/partition_$$corner.log 2>&1; \
+	  env BUDGET_CORNER=$$corner BUDGET_OUT=$(BUDGET_DIR) timeout 3600 sta -no_init -exit scripts/check_budgets.tcl \
+	    > $(BUDGET_DIR)/top_$$corner.log 2>&1; \
+	  grep -hE '^(PASS|FAIL|NOTE) ' $(BUDGET_DIR)/partition_$$corner.log $(BUDGET_DIR)/top_$$corner.log; \
+	  if ! grep -qx "BUDGET CHECK PASS $$corner" $(BUDGET_DIR)/top_$$corner.log; then \
+	    grep -h '^BUDGET CHECK ' $(BUDGET_DIR)/top_$$corner.log \
+	      || { echo "FAIL session: no verdict, the end of $(BUDGET_DIR)/top_$$corner.log follows"; tail -5 $(BUDGET_DIR)/top_$$corner.log; }; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "BUDGET CHECK PASS"; else echo "BUDGET CHECK FAIL: $$failed of 2 corners failed"; fi; \
+	test $$failed -eq 0
+
+# The check on a small design: it must pass on the budget table as it
+# stands and fail on a too-small maximum, a pin without a budget, an
+# unknown constraint, an unparsed clock file and a missing file.
+test-budget-check:
+	@mkdir -p build/checks
+	@tclsh tests/check_budgets.tcl
+
 # SIGN-OFF RUNS
 signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
@@ -47,7 +86,7 @@ SIGNOFF_JOBS_spb ?= 12
 SIGNOFF_MAKE_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := build-spb_part signoff-run-spb_part check-scan-spb_part check-targets-spb_part \
-  build-spb signoff-run-spb check-scan-spb check-targets-spb check-flat-timing check-ir-levels check-xprop
+  build-spb signoff-run-spb check-scan-spb check-targets-spb check-flat-timing check-budgets check-ir-levels check-xprop
 
 # $(call signoff_step,STEP,COMMAND) runs one step with its log and writes
 # its state and verdict line; it never fails, so that the level's next step
@@ -55,7 +94,7 @@ SIGNOFF_STEPS := build-spb_part signoff-run-spb_part check-scan-spb_part check-t
 define signoff_step
 	@echo "=== $(1) started $$(date -u +%H:%M:%S)"
 	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then state=passed; else state=FAILED; fi; \
-	verdict=$$(grep -E '^(SIGNOFF [A-Z]+|FLAT TIMING|SCAN|TARGET CHECK|IR LEVELS|XPROP) ' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
+	verdict=$$(grep -E '^(SIGNOFF [A-Z]+|FLAT TIMING|BUDGET CHECK|SCAN|TARGET CHECK|IR LEVELS|XPROP) ' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
 	echo "$$state $$verdict" > $@; \
 	echo "=== $(1) $$state $$(date -u +%H:%M:%S) $$verdict"
 endef
@@ -87,6 +126,9 @@ $(SIGNOFF_LOGS)/check-targets-spb.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
 
 $(SIGNOFF_LOGS)/check-flat-timing.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
 	$(call signoff_step,check-flat-timing,$(MAKE) --no-print-directory check-flat-timing)
+
+$(SIGNOFF_LOGS)/check-budgets.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
+	$(call signoff_step,check-budgets,$(MAKE) --no-print-directory check-budgets)
 
 $(SIGNOFF_LOGS)/check-ir-levels.status: $(SIGNOFF_LOGS)/signoff-run-spb.status
 	$(call signoff_step,check-ir-levels,$(MAKE) --no-print-directory check-ir-levels)

@@ -57,7 +57,7 @@ typical-only fakeram model and are estimates.
 | setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +12.5 ps (gen_collector[1].u_collector/present[7]_reg to u_lane_low/operand_c[8]_reg); top +12.9 ps (u_shuffle/u_staging/slot_valid[11]_reg to u_shuffle/u_crossbar/out_data[209]_reg) | release-4 | met |
 | hold at SS and FF | no negative slack | partition +21.5 ps SS, +5.5 ps FF (op_const[15] to u_op_queue/held_op[15]_reg); top func +18.3 ps SS, +5.4 ps FF, shift +17.8 ps SS, +3.9 ps FF (axi_wvalid to u_axi/w_held_reg) | release-4 | met |
 | uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | release-4 | met |
-| port budgets (op 610, ls 500/445, fill 390, AXI 1100 ps) | as given | partition passes sign-off against them; port register skew 38.8 ps at SS | release-4 | met at the partition |
+| port budgets: top ports (op 610, ls 500/445, fill 390, AXI 1100 ps) and partition pins (plan, "Budgets") | as given; every partition pin within its budget from both sides, in all four copies | top ports: sign-off sdc check; partition: signs off against the table; top side of the partition pins: not yet measured, worst margin at SS and at FF with its pin group and copy (`make check-budgets`) | next run of both levels | open |
 | SLVT share per level | at most 28% | partition 1.22%, top 1.53% (`make check-targets-*`) | release-4 | met |
 | partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | release-4 | met |
 | channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | release-4 (`make check-targets-spb`) | met |
@@ -285,6 +285,8 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make check-targets-spb_part` | SLVT share of the final partition's cells (at most 28%, fill, decap and taps left out) and utilization of the placed partition (54% when rounded) |
 | `make check-targets-spb` | SLVT share of the top's own cells, then the top's floorplan check (outline, channels, pin order, partition pin sides, layers), both on the final top database |
 | `make check-flat-timing` | flat timing of both levels from the sign-off outputs, four sessions (see below) |
+| `make check-budgets` | the top's side of every partition pin against the partition's budget table, at SS and FF in func mode, from the sign-off outputs (see below) |
+| `make test-budget-check` | the budget check on a small design: it must pass on the table as it stands and fail on a too-small maximum, a pin without a budget, an unknown constraint, an unparsed clock file and a missing file (in CI) |
 | `make signoff` | every level built to GDS, both sign-off runs and every project check (see below) |
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
@@ -378,6 +380,47 @@ Notes:
   `FLAT_EXTRA_UNCERTAINTY` (ps) raises the setup uncertainty and serves only
   to show the check failing.
 
+## Port budgets at the top
+
+The partition signs off against its budget table, and the top's sign-off
+times the partition by its Liberty views, so neither holds the top to
+that table. `make check-budgets` does. At each corner (SS for maxima, FF
+for minima, func mode) it runs two OpenSTA sessions on the sign-off
+outputs:
+
+- scripts/partition_clock_mean.tcl reads the partition's netlist and
+  SPEF with its SDC, without driving cells as the views are written, and
+  writes the mean clock arrival of its core_clk registers behind the
+  clock pin (SRAMs left out).
+- scripts/check_budgets.tcl reads the top's netlist and SPEF with the
+  partition's final views and the top's SDC, and reads the budget rows
+  from the partition's SDC, in which it only records the clock, the case
+  analysis, the uncertainties and every input and output delay. Any other
+  command in that SDC fails the check.
+
+Each copy's reference is the clock arrival at its clock pin plus the
+partition's mean. The figures are:
+
+| pin | SS, against -max | FF, against -min |
+|---|---|---|
+| input | latest arrival less the reference | earliest arrival less the reference |
+| output | reference + period - setup uncertainty - the top's required time | reference + hold uncertainty - the top's hold required time |
+
+The script prints one line for each row of the table and each copy, with
+the worst figure, its budget, the margin and the pin, and how many of the
+row's pins the top ties off. It fails on a negative margin, a missing or
+unparsed file, a pin that no row matches (the clock pin and case-analysis
+pins aside), a row that matches no pin, and a pin without a timed path
+that is not tied. build/checks/budgets/ keeps both sessions' logs and
+budgets_slow.rpt and budgets_fast.rpt, with every pin's figure.
+`BUDGET_TOP_NETLIST`, `BUDGET_TOP_SPEF`, `BUDGET_PART_NETLIST`,
+`BUDGET_PART_SPEF`, `BUDGET_PART_VIEW`, `BUDGET_PART_SDC` and
+`BUDGET_TOP_SDC` name other files.
+
+Shift mode is not checked. There the top gives every port the tester's
+40% of the cycle, and the partition's functional budgets, which its shift
+SDC keeps, bind only the partition.
+
 ## Full sign-off run
 
 `make signoff` rebuilds both levels from synthesis and judges them. It runs
@@ -402,7 +445,7 @@ count.
 | `build-spb` | top flow: placement, clock tree, global route with the partition pin and long input port buffers, the hold stage, one detailed route, the metal-free ECO (threshold swaps for setup, slew and shift-mode hold) and finish (GDS) |
 | `signoff-run-spb` | `signoff run signoff/spb.toml --out build/signoff/spb`, after the partition's run, whose figures it reads |
 | `check-scan-spb`, `check-targets-spb` | scan shift and targets on the top's final database |
-| `check-flat-timing`, `check-ir-levels` | flat timing of both levels and the IR drop of both, from the sign-off outputs |
+| `check-flat-timing`, `check-budgets`, `check-ir-levels` | flat timing of both levels, the top's side of the partition budgets and the IR drop of both, from the sign-off outputs |
 | `check-xprop` | four-state reset check |
 
 A step that fails leaves the others running, and a step whose inputs were
