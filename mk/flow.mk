@@ -222,7 +222,8 @@ $(eval $(call block_extract,spb_part,routed,))
 
 # EARLY PARTITION VIEWS
 # The abstract of the partition's floor plan and timing views of its global
-# route, one corner a session as for the final views.
+# route, one corner a session as for the final views. These views are padded
+# to the port budgets (flow/common/views.tcl).
 $(PART_EARLY)/abstract.inputs: build/spb_part/floorplan.odb FORCE
 	$(call inputs,build/spb_part/floorplan.odb flow/common/abstract.tcl $(COMMON) flow/spb_part/setup.tcl)
 
@@ -247,7 +248,7 @@ $(PART_EARLY)/spb_part_%.lib: export BLOCK := spb_part
 $(PART_EARLY)/spb_part_%.lib: export OUT_DIR := build/spb_part
 $(PART_EARLY)/spb_part_%.lib: export SDC := $(call design_sdc,spb_part)
 $(PART_EARLY)/spb_part_%.lib: $(PART_EARLY)/constraints.done
-	$(call run,views_$*,env CORNER=$* VIEW_DB=build/spb_part/global_route.odb VIEW_SPEF= VIEW_DIR=$(@D) \
+	$(call run,views_$*,env CORNER=$* VIEW_DB=build/spb_part/global_route.odb VIEW_SPEF= VIEW_DIR=$(@D) VIEW_BUDGET_PADS=1 \
 	  openroad -no_init -exit flow/common/views.tcl)
 
 .PHONY: early-views-spb_part

@@ -71,6 +71,38 @@ proc input_terms { side } {
 }
 set derated_setup [input_terms max]
 set derated_hold [input_terms min]
+
+# BUDGET PADS
+# The top is placed and routed on the early views, whose inputs are padded
+# to the partition's port budgets, so that the top's repair works toward
+# the budgets and not only toward the partition's present paths. Each input's
+# setup constraint is raised by the partition's own slack from that pin
+# under its budget, and the top then reads zero slack at a pin that it
+# serves exactly at the budget. Outputs get no pad: a clock arc serves the
+# hold checks too, which a later arc would leave short. The final views, on
+# which the top signs off, have no pads.
+set input_pads {}
+if { [info exists ::env(VIEW_BUDGET_PADS)] && $::env(VIEW_BUDGET_PADS) } {
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      set path ""
+      foreach candidate [find_timing_paths -${edge}_from $port -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+        if { ![[get_property $candidate endpoint] is_top_level_port] } {
+          set path $candidate
+          break
+        }
+      }
+      if { $path eq "" } {
+        continue
+      }
+      set slack [get_property $path slack]
+      if { $slack ne "" && abs($slack) < 1e6 && $slack > 0 } {
+        dict set input_pads [get_full_name $port] $edge $slack
+      }
+    }
+  }
+}
+
 unset_timing_derate
 set nominal_setup [input_terms max]
 set nominal_hold [input_terms min]
@@ -102,6 +134,13 @@ dict for {pin edges} $derated_hold {
       incr raised
       set widest [expr { max($widest, $margin) }]
     }
+  }
+}
+
+dict for {pin edges} $input_pads {
+  dict for {edge pad} $edges {
+    set margin [expr { [dict exists $margins $pin setup $edge] ? [dict get $margins $pin setup $edge] : 0.0 }]
+    dict set margins $pin setup $edge [expr { $margin + $pad }]
   }
 }
 
@@ -138,3 +177,6 @@ set limited [add_input_slew_limits $lib.tmp $lib.limit $input_limit $inputs]
 file delete $lib.tmp
 file rename -force $lib.limit $lib
 utl::info FLW 640 "Views $corner: $raised input constraints raised for on-chip variation, by up to [format %.2f $widest] ps; $limited input pins limited to $input_limit ps of slew."
+if { [info exists ::env(VIEW_BUDGET_PADS)] && $::env(VIEW_BUDGET_PADS) } {
+  utl::info FLW 641 "Views $corner: [dict size $input_pads] inputs padded to the port budgets."
+}
