@@ -332,6 +332,10 @@ module spb_tb;
   logic [9:0] l1_strays [PARTITIONS][$];
   bit    l1_stray_at_link_up [PARTITIONS];
   bit    l1_stray_stream [PARTITIONS];
+  bit    l1_stray_after_link_up [PARTITIONS];
+  bit    l1_beat_on_credit [PARTITIONS];
+  int    link_up_edge [PARTITIONS];
+  int    return_grants [PARTITIONS];
   int    stray_count [PARTITIONS];
   int    checked_threads;
   int    accepted [16];
@@ -1025,9 +1029,11 @@ module spb_tb;
       l1_returns[p].delete();
     end
     if (ls_out_credit[p] && link_now) part_credits[p]++;
+    if (link_now && !link[p]) link_up_edge[p] = cycle;
     if (last_sample.in_credit[p]) begin
       if (link_now) begin
         l1_return_credits[p]++;
+        return_grants[p]++;
         if (l1_return_credits[p] > RETURN_ENTRIES)
           error($sformatf("partition %0d granted more than %0d return credits", p, RETURN_ENTRIES));
       end else if (!link[p] && checks_on) begin
@@ -1395,6 +1401,24 @@ module spb_tb;
     if (part_credits[p] + l1_requests[p].size() < REQUEST_ENTRIES && l1_credit_budget[p] != 0) begin
       ls_out_credit[p] = 1'b1;
       if (l1_credit_budget[p] > 0) l1_credit_budget[p]--;
+    end
+    // Beats that break the credit rule. The first comes in the cycle after
+    // link-up, before any credit. The second copies the next return beat with
+    // its data inverted, in the cycle of a credit pulse that the neighbour
+    // counts only at the edge that samples the beat.
+    if (l1_stray_after_link_up[p] && link_up_edge[p] == cycle) begin
+      l1_stray_after_link_up[p] = 1'b0;
+      ls_in_valid[p] = 1'b1;
+      ls_in_tag[p] = {3'd6, 5'd31, 2'd1};
+      return;
+    end
+    if (l1_beat_on_credit[p] && l1_return_credits[p] == 0 && now_sample.in_credit[p] && l1_returns[p].size() != 0) begin
+      l1_beat_on_credit[p] = 1'b0;
+      beat = l1_returns[p][0];
+      ls_in_valid[p] = 1'b1;
+      ls_in_tag[p] = beat.tag[9:0];
+      ls_in_data[p] = ~return_data(beat.id, p, int'(beat.tag[1:0]));
+      return;
     end
     if (l1_stray_stream[p] || (l1_strays[p].size() != 0 && l1_return_credits[p] > 0)) begin
       ls_in_valid[p] = 1'b1;
@@ -2922,6 +2946,57 @@ module spb_tb;
     end
     drain(3000);
     check_fault("FAULT after the core reset");
+
+    // A return beat in the cycle of a credit pulse, from a neighbour out of
+    // return credits, is dropped as sent without a credit. The same beat
+    // follows on that credit and must be taken. The loads write bank 0 while
+    // FFMAs read it, so that the return queue drains slowly and the
+    // neighbour runs out of credits.
+    for (int p = 0; p < PARTITIONS; p++) l1_return_budget[p] = 0;
+    for (int w = 0; w < WARPS; w++) load(w, 20, small_values(-9, 9));
+    start = cycle;
+    while (cycle < start + 300 && !(loads_in_flight(0) == MAX_LOADS && loads_in_flight(1) == MAX_LOADS
+                                    && loads_in_flight(2) == MAX_LOADS && loads_in_flight(3) == MAX_LOADS)) @(cycle_done);
+    wait_cycles(20);
+    for (int i = 0; i < 32; i++) issue(make_fma(OP_FFMA, i % 4, 1 + 4 * (i / 4), 4, 8, 12, 2'b00, 0, 1'b0, 1'b0));
+    wait_cycles(16);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      l1_beat_on_credit[p] = 1'b1;
+      l1_return_budget[p] = -1;
+    end
+    start = cycle;
+    while (cycle < start + 600 && (l1_beat_on_credit[0] || l1_beat_on_credit[1] || l1_beat_on_credit[2] || l1_beat_on_credit[3]))
+      @(cycle_done);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (l1_beat_on_credit[p]) error($sformatf("bench scenario: L1 %0d never ran out of return credits", p));
+      l1_beat_on_credit[p] = 1'b0;
+    end
+    drain(4000);
+    for (int w = 0; w < WARPS; w++) store(w, 20);
+    drain(3000);
+    check_fault("FAULT after beats sent on a credit pulse");
+    if (fault_expected[8:5] != 4'hF) error("bench scenario sent no beat on a credit pulse to some partition");
+    write_register(ADDR_FAULT, 32'h1FF);
+    check_return_credits("after beats sent on a credit pulse");
+
+    // A stray beat in the cycle after link-up, before any credit, takes no
+    // credit. Every partition must then grant exactly eight.
+    for (int p = 0; p < PARTITIONS; p++) l1_up[p] = 1'b0;
+    wait_cycles(20);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      return_grants[p] = 0;
+      l1_stray_after_link_up[p] = 1'b1;
+      l1_up[p] = 1'b1;
+    end
+    wait_links();
+    wait_cycles(40);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (return_grants[p] != RETURN_ENTRIES)
+        error($sformatf("partition %0d granted %0d return credits after link-up and a stray beat, expected %0d", p,
+                        return_grants[p], RETURN_ENTRIES));
+    check_fault("FAULT after a stray beat at link-up");
+    if (fault_expected[8:5] != 4'hF) error("bench scenario sent no stray beat at link-up to some partition");
+    write_register(ADDR_FAULT, 32'h1FF);
   endtask
 
   // RUN SETUP
@@ -2993,6 +3068,10 @@ module spb_tb;
       l1_sent_with_credit[p] = 1'b0;
       l1_stray_at_link_up[p] = 1'b0;
       l1_stray_stream[p] = 1'b0;
+      l1_stray_after_link_up[p] = 1'b0;
+      l1_beat_on_credit[p] = 1'b0;
+      link_up_edge[p] = -1;
+      return_grants[p] = 0;
       stray_count[p] = 0;
     end
     core_sync1 = 1'b0;
