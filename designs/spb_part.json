@@ -76,7 +76,8 @@
       "+test=reset_both",
       "+test=workload",
       "+test=drift",
-      "+test=linkloss"
+      "+test=linkloss",
+      "+test=power_up"
     ]
   },
   "spec": "doc/interface.rst",

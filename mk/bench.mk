@@ -1,6 +1,6 @@
 # BENCH
 
-BENCH_TESTS := fma shuffle ldst const axi reset_core reset_axi reset_both workload drift linkloss
+BENCH_TESTS := fma shuffle ldst const axi reset_core reset_axi reset_both workload drift linkloss power_up
 BENCH_PERIOD := 1.111
 BENCH_DIR := build/bench/local
 BENCH_MODELS := tb/models/fakeram_256x64.v tb/spb_cell_models.sv
@@ -12,13 +12,15 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 rtl_files = $(1)/spb_pkg.sv $(1)/spb_part_pkg.sv \
   $(filter-out $(1)/spb_pkg.sv $(1)/spb_part_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
 
-.PHONY: bench-local collectors2
+.PHONY: bench-build bench-local bench-power-up collectors2
 
 # Local builds take the kit's clock gate from tb/spb_cell_models.sv; sign-off brings its own.
-bench-local:
+bench-build:
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/obj -o spb_tb $(call rtl_files,rtl) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-local: bench-build
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  start=$$(date +%s.%N); \
@@ -32,6 +34,27 @@ bench-local:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	test $$failed -eq 0
+
+# The runs above start from registers at zero. This one repeats the power-up
+# run from random register states, four runs at a time.
+POWER_UP_STARTS ?= 1000
+POWER_UP_DIR := $(BENCH_DIR)/power_up
+
+bench-power-up: bench-build
+	@rm -rf $(POWER_UP_DIR)
+	@mkdir -p $(POWER_UP_DIR)
+	@seq $(POWER_UP_STARTS) | xargs -P 4 -I SEED sh -c '$(BENCH_DIR)/obj/spb_tb +test=power_up +period_ns=$(BENCH_PERIOD) \
+	  +verilator+rand+reset+2 +verilator+seed+SEED > $(POWER_UP_DIR)/SEED.log 2>&1; true'
+	@failed=0; \
+	for seed in $$(seq $(POWER_UP_STARTS)); do \
+	  log=$(POWER_UP_DIR)/$$seed.log; \
+	  if [ "$$(grep -v '^- \|^FIGURE' $$log | tail -1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	    printf 'seed %-5s FAIL  %s\n' $$seed "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "power_up: $$failed of $(POWER_UP_STARTS) random starts failed"; \
 	test $$failed -eq 0
 
 # The bench may not override parameters, so the workload at two collectors

@@ -348,6 +348,8 @@ module spb_tb;
   int   part_release_edge;
   int   orphan_until;
   int   phase_check_resume;
+  int   hold_axi_edges;    // axi_clk edges while both resets were held at power-up
+  bit   ready_after_reset;
 
   // status registers as the bench expects them
   logic [8:0]  fault_expected;
@@ -1294,6 +1296,13 @@ module spb_tb;
       error("an AXI4-Lite output changed at a core edge that is no axi_clk edge");
     if (cycle >= phase_check_resume && now_sample.phase == last_sample.phase)
       error($sformatf("clkdiv_phase stayed %0b for two cycles", now_sample.phase));
+    // With CTRL at its reset value and nothing offered, op_ready is high from
+    // the core's first cycle out of reset.
+    if (ready_after_reset && !top_reset && cycle <= top_release_edge + 16 && program_queue.size() == 0
+        && ctrl_model[0] && !now_sample.op_ready) begin
+      error($sformatf("op_ready low in the core's cycle %0d out of reset", cycle - top_release_edge + 1));
+      ready_after_reset = 1'b0;
+    end
     if (!top_reset && cycle > ctrl_change_edge + 8 && cycle > top_release_edge + 8) begin
       if (!ctrl_model[0] && now_sample.op_ready) error("op_ready high with CTRL.op_enable clear");
       if (!ctrl_model[1] && now_sample.fill_ready) error("fill_ready high with CTRL.fill_enable clear");
@@ -2999,6 +3008,44 @@ module spb_tb;
     write_register(ADDR_FAULT, 32'h1FF);
   endtask
 
+  // RUN: POWER-UP
+  // Both resets were held from power-up and released together. CTRL must be
+  // 0x7 from the core's first cycle out of reset, so the power-up counts as
+  // a core reset alone does.
+  task automatic check_cycle_count(input string what);
+    int id, expected;
+    id = new_txn(1'b0, ADDR_CYCLES, 32'd0, 4'd0);
+    axi_read_queue.push_back(id);
+    axi_wait(id);
+    expected = axi_txns[id].address_edge + 1 - cycle_count_base;
+    if (int'(axi_txns[id].rdata) != expected)
+      error($sformatf("%s: CYCLE_COUNT %0d read at edge %0d, expected %0d", what, axi_txns[id].rdata,
+                      axi_txns[id].address_edge + 2, expected));
+    axi_txns.delete(id);
+  endtask
+
+  task automatic test_power_up();
+    $display("power_up: %0d axi_clk edges while both resets were held, core out of reset at edge %0d", hold_axi_edges,
+             top_release_edge);
+    check_cycle_count("after power-up");
+    expect_register(ADDR_CTRL, CTRL_RESET, "CTRL after power-up");
+    check_fault("FAULT after power-up");
+    load(0, 4, small_values(-9, 9));
+    store(0, 4);
+    drain(1000);
+
+    // the same checks after a core reset alone
+    ready_after_reset = 1'b1;
+    core_reset(8);
+    while (top_reset) @(cycle_done);
+    wait_links();
+    check_cycle_count("after a core reset");
+    check_fault("FAULT after a core reset");
+    load(1, 4, small_values(-9, 9));
+    store(1, 4);
+    drain(1000);
+  endtask
+
   // RUN SETUP
   task automatic read_cases();
     int    file, count;
@@ -3087,6 +3134,8 @@ module spb_tb;
     part_release_edge = 1 << 30;
     orphan_until = 0;
     phase_check_resume = 1 << 30;
+    hold_axi_edges = 0;
+    ready_after_reset = 1'b0;
     fault_expected = '0;
     count_ops = 0;
     count_fmas = 0;
@@ -3143,12 +3192,24 @@ module spb_tb;
   endtask
 
   // Both resets at power-up, then the neighbours raise their levels at random times.
-  task automatic start_up();
+  task automatic start_up(input bit together);
     int delay [PARTITIONS];
-    wait_cycles(8);
-    checks_on = 1'b1;
-    wait_cycles(16);
-    if ($urandom_range(1)) begin
+    // The phase is sampled before the first edge too, since it may power up
+    // high and make that edge an axi_clk edge.
+    #(period_ns / 4.0);
+    hold_axi_edges = int'(clkdiv_phase);
+    for (int k = 1; k <= 24; k++) begin
+      @(cycle_done);
+      if (k == 8) checks_on = 1'b1;
+      if (k < 24) hold_axi_edges += int'(last_sample.phase);
+    end
+    if (together) begin
+      // The AXI4-Lite block can only have been cleared at an axi_clk edge.
+      if (hold_axi_edges == 0) error("no axi_clk edge in 24 cycles of both resets from power-up");
+      ready_after_reset = 1'b1;
+      core_rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+    end else if ($urandom_range(1)) begin
       core_rst_n = 1'b1;
       wait_cycles($urandom_range(6));
       axi_rst_n = 1'b1;
@@ -3189,7 +3250,7 @@ module spb_tb;
     fork
       traffic_process();
     join_none
-    start_up();
+    start_up(test_name == "power_up");
     lockstep_on = test_name == "fma" || test_name == "shuffle" || test_name == "const" || test_name == "axi"
                   || test_name == "workload";
     case (test_name)
@@ -3204,6 +3265,7 @@ module spb_tb;
       "workload":   test_workload();
       "drift":      test_drift();
       "linkloss":   test_linkloss();
+      "power_up":   test_power_up();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
