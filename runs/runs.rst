@@ -879,3 +879,13 @@ estimate.
      - no slew pin over its limit
      - release-4 sign-off outputs
      - release-4.rst
+   * - bench-3
+     - spb, spb_part
+     - bench on the RTL at 9f41871: test=linkloss and test=power_up fail (return credits, divider at power-up), the other ten runs pass; all twelve pass after 8b885e1 and 8c24ba9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_up fails from 7 of 1000 random starts at 9f41871, from none after the mends
+     - bench-3.rst

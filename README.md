@@ -291,6 +291,7 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
+| `make bench-power-up` | the power-up run from `POWER_UP_STARTS` random register states (1000 by default), four at a time |
 | `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, on which the top is placed and routed |
 | `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF, each in two passes, and a last session at SS that repairs slew and setup again (flow/spb/hold.tcl) |
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
