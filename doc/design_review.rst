@@ -236,7 +236,8 @@ specification alone.
        ``axi_clk`` registers could hold from power-up, before any edge, with
        CTRL at its power-up value.
      - ``test=reset_both`` (CTRL read after every release order; divider
-       stopped in a long overlap)
+       stopped in a long overlap), ``test=power_up`` (both resets from
+       power-up) and ``make bench-power-up`` (1000 random starts)
    * - R2
      - "Sends only while it sees both levels high" needs a combinational
        path from ``ls{p}_peer_up`` through the partition to its outputs,
