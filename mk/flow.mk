@@ -298,13 +298,16 @@ vt-eco-spb: build/spb/vt_eco_shift.odb
 # slew and setup, then at FF, then shift mode at SS and at FF; a session at
 # SS buffers the partition pins that came out slow again, and a last one
 # repairs slew and setup again, and no hold.
-HOLD_SESSIONS := func_slow func_fast shift_slow shift_fast pins_slow slew_slow
+# HOLD_START with HOLD_SESSIONS resumes the stage from a session's database
+# (HOLD_START=hold_shift_slow HOLD_SESSIONS="shift_fast pins_slow slew_slow").
+HOLD_SESSIONS ?= func_slow func_fast shift_slow shift_fast pins_slow slew_slow
+HOLD_START ?= global_route
 build/spb/hold.inputs: build/spb/global_route.odb FORCE
 	$(call inputs,build/spb/global_route.odb $(call cts_scripts,spb) flow/spb/hold.tcl flow/spb/eco_common.tcl flow/spb/part_pins.tcl \
 	  flow/spb/setup.tcl $(call constraint_files,spb) $(SHIFT_SDC_spb) $(call sdc_sourced,$(SHIFT_SDC_spb)) $(VIEW_PRE_spb))
 
 build/spb/hold.odb: build/spb/hold.inputs
-	@from=build/spb/global_route.odb; \
+	@from=build/spb/$(HOLD_START).odb; \
 	for session in $(HOLD_SESSIONS); do \
 	  echo "hold_$$session spb"; \
 	  /usr/bin/time -f "hold_$$session spb: %e s, %M kB" -o $(@D)/logs/hold_$$session.time \

@@ -127,7 +127,17 @@ for { set pass 0 } { $pass < [expr { $mode in {pins slew} ? 0 : 2 }] } { incr pa
   if { $pass > 0 } {
     global_route -start_incremental
   }
-  repair_timing -hold -hold_margin $hold_stage_margin -max_buffer_percent 5
+  # The repair legalizes its buffers as it goes, each within 500 sites and
+  # 100 rows. Beside the AXI4-Lite pins that left six shift-mode hold
+  # buffers unplaced at FF and stopped the session (DPL-0036, release-5),
+  # so such a stop is taken here and the buffers are legalized over the
+  # stage's far displacement below.
+  if { [catch { repair_timing -hold -hold_margin $hold_stage_margin -max_buffer_percent 5 } message] } {
+    if { ![string match "*DPL-0036*" $message] } {
+      error $message
+    }
+    utl::warn FLW 692 "Hold repair stopped on its own legalization ($message); its buffers are legalized over $far_displacement um."
+  }
   detailed_placement -max_displacement $far_displacement
   global_route -end_incremental -congestion_report_file $reports/hold_${session}_congestion.rpt
   estimate_parasitics -global_routing
