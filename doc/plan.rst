@@ -438,4 +438,8 @@ status pins. The nearest come within 10 to 14 um of their top end, except
 the scan pins (85 um), and every minimum is rounded down.
 
 The partition signs off against this table, and ``make check-budgets``
-holds the top's side of every pin of each copy to it at SS and FF.
+holds the top's side of every pin of each copy to it at SS and FF. The
+top is placed and routed on early views whose input setup constraints are
+raised by the partition's own slack under the table, so that its repairs
+aim at the budgets rather than at the partition's present paths. Output
+arcs are not padded, since a clock arc also times hold.
