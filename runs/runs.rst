@@ -889,3 +889,23 @@ estimate.
      - n/a
      - power_up fails from 7 of 1000 random starts at 9f41871, from none after the mends
      - bench-3.rst
+   * - release-5
+     - spb
+     - `make signoff` from a clean clone at 0b14719 (mended RTL, derived budgets, early views padded to them); hold stage resumed at 7cc15aa from its shift SS session after DPL-0036 in shift FF; one route on 9 threads (9 passes, 7,994 s); stopped before extraction, which waits for the partition's final abstract
+     - +93.5 (route stage, early views, estimate)
+     - 0
+     - -33.3 SS, -38.7 FF (route stage, op_data inputs; before the metal-free ECO, not sign-off figures)
+     - 0 (global route)
+     - 0 router markers
+     - n/a
+     - release-5.rst
+   * - release-5
+     - spb_part
+     - the same `make signoff`: synthesis to global route kept from its first start, detailed route on 6 threads started again at 09:07 and stopped with the session
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 29 router markers after 9 passes, 18 at 80% of pass 10 (not ended)
+     - n/a
+     - release-5.rst

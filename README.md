@@ -12,48 +12,39 @@ collectors and a load-store port to its L1 neighbor.
 
 ![top layout, release-4](runs/spb_layout_release-4.png)
 
-**Status: signed off by release-4** (runs/release-4.rst): one `make
-signoff` from a clean clone, with no build folder, built both levels to
-GDS and ended with SIGNOFF PASS at both levels (partition 28 passed, top 29
-passed) and every project check passing: scan shift at both levels, the
-targets checks, flat timing in both modes at both corners (flat-14), IR
-levels and the four-state check. It ran at 0f1225a and was resumed twice
-in the same build folder, each time from the stage that changed: at
-140d053 from the top's extraction, which had stopped on a missing make
-prerequisite (the partition's final abstract), and at 82f3c19 from the
-top's metal-free ECO, which now takes output port paths to 20 ps of setup
-for flat timing's earlier port reference (op_rel1_valid had read -0.8 ps
-flat). Its wall clock was 4 h 13 min, 3 h 47 min of it running. The top is
-routed once, on the partition's early views, in 13 passes to 0 markers;
-the partition in 12. The one open row, in signoff/pending, is the route
-convergence goal of about ten passes at each level (route_passes, the
-project's own). RTL freeze is declared from commit a603faf on: later RTL
-changes need a reason from a report, a review or a failing test (438767e,
-the crossbar's gathers, came from the top's global-route overflow). The die
-of each level is given in doc/plan.rst, "Sizes at RTL freeze", and is also
-a locked goal (`die_area_um2`).
-
-release-4's figures: partition setup +12.5 ps, hold +5.5 ps (FF), worst
-slew 234.6 ps; top setup +12.9 ps, hold +5.4 ps (func FF) and +3.9 ps
-(shift FF, axi_wvalid to u_axi/w_held_reg), worst slew 279.6 ps; flat
-setup +9.9 ps, hold +2.7 ps (shift SS) and +5.4 ps (FF). The earlier
-records of record, part-route-5 and top-eco-10 with flat-12, were built
-over three sessions by a flow that routed the top three times
-(runs/top-eco-10.rst); release-3 (runs/release-3.rst) was the first
-`make signoff` of the one-route flow, in the build folder, and failed at
-the top on slew at partition inputs and on shift-mode hold.
+**Status: not signed off at HEAD.** release-4 (runs/release-4.rst) signed
+off both levels, every project check and flat timing (SIGNOFF PASS at both
+levels) on the RTL before two mends: return credits (8b885e1) and the
+divider stop at power-up (8c24ba9), each with a bench case that failed
+before it (runs/bench-3.rst). The partition's port budgets are now derived
+from the frozen floorplan (807e627, the plan, "Budgets"), the top is placed
+and routed on early views padded to them, and `make check-budgets` holds
+the top's side of every partition pin to them. release-5, `make signoff`
+from a clean clone of this RTL and these budgets, did not reach sign-off
+(runs/release-5.rst). The top was routed on the padded early views in 9
+passes to 0 markers (7,994 s at 9 threads), and the partition's route had
+29 markers left after 9 passes, 4 h 14 min in, when the run was stopped.
+No sign-off run, flat run or budget check has run on this RTL. The figures
+in the table below are release-4's unless the row names release-5, so they
+describe the RTL before the mends. RTL freeze is declared from commit
+a603faf on: later RTL changes need a reason from a report, a review or a
+failing test (438767e came from the top's global-route overflow, 8b885e1
+and 8c24ba9 from test=linkloss and test=power_up). The die of each level is
+given in the plan, "Sizes at RTL freeze", and is also a locked goal
+(`die_area_um2`).
 
 ## Targets and results
 
 The run of each figure is named, with its record in runs/. release-4 is
-`make signoff` from a clean clone at both levels (runs/release-4.rst), and
-flat-14 its flat timing. Slack and power that involve an SRAM rest on the
+`make signoff` from a clean clone at both levels (runs/release-4.rst), on
+the RTL before the two mends, and flat-14 its flat timing; the state
+column says whether the named run met the target. Slack and power that involve an SRAM rest on the
 typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput at `COLLECTORS` = 2 on the plan's streams (FFMA with ra, rb, rc, rd in banks 0 to 3; SHFL with ra in bank 0, rd in bank 1; the plan, "Throughput") | at least 250 warp instr. per 1000 cycles | 250 | bench-2 (`test=workload`), release-4 sign-off figures | met |
-| shuffle latency, first read to last write | at most 14 cycles | 13 | bench-2 (`test=workload`), release-4 sign-off figures | met |
+| throughput at `COLLECTORS` = 2 on the plan's streams (FFMA with ra, rb, rc, rd in banks 0 to 3; SHFL with ra in bank 0, rd in bank 1; the plan, "Throughput") | at least 250 warp instr. per 1000 cycles | 250 | `test=workload` in CI's sign-off bench at 0b14719, the RTL after the mends (bench-3) | met |
+| shuffle latency, first read to last write | at most 14 cycles | 13 | `test=workload` in CI's sign-off bench at 0b14719 (bench-3) | met |
 | setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +12.5 ps (gen_collector[1].u_collector/present[7]_reg to u_lane_low/operand_c[8]_reg); top +12.9 ps (u_shuffle/u_staging/slot_valid[11]_reg to u_shuffle/u_crossbar/out_data[209]_reg) | release-4 | met |
 | hold at SS and FF | no negative slack | partition +21.5 ps SS, +5.5 ps FF (op_const[15] to u_op_queue/held_op[15]_reg); top func +18.3 ps SS, +5.4 ps FF, shift +17.8 ps SS, +3.9 ps FF (axi_wvalid to u_axi/w_held_reg) | release-4 | met |
 | uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | release-4 | met |
@@ -70,184 +61,47 @@ typical-only fakeram model and are estimates.
 | DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, DRC and LVS pass | release-4 | met |
 | scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | release-4 (`make check-scan-*`) | met |
 | flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-14: all four sessions pass; setup +9.9 ps (func SS), hold +17.9 ps (func SS), +2.7 ps (shift SS), +5.4 ps FF in both modes, no pin over its slew limit at either level (`make check-flat-timing`) | flat-14 | met |
-| coverage | 90% lines and branches | 100% and 100% at both levels | release-4 | met |
-| mutants | sign-off's bars (85% all, 70% control) | partition 27 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | release-4 | met |
-| route convergence | about ten detailed-route passes a level | top 13, partition 12 | release-4 | open (signoff/pending) |
+| coverage | 90% lines and branches | 100% and 100% at both levels (partition 482 lines, 156 branches) | CI at 0b14719 | met |
+| mutants | sign-off's bars (85% all, 70% control) | partition 27 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | CI at 0b14719 | met |
+| route convergence | about ten detailed-route passes a level | top 9 (release-5), partition 29 markers after 9 passes (release-5, not ended); release-4: top 13, partition 12 | release-5, release-4 | open (signoff/pending) |
 | partition cells | planned 26,000 | 35,275 at synthesis | release-4 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
-## Closed and open
+## Open items
 
-Changed in release-1 to release-3 (runs/release-3.rst): the top is
-routed once. The routed ECO and its closing session (flow/spb/eco.tcl,
-eco_shift.tcl, eco_fix.tcl) are gone; the partition pin and long input
-port buffers come at the global route, on targets derived from top-drt-6
-(140 and 110 ps on the estimate), and the hold stage repairs each mode and
-corner in a session of its own, in two passes. The top's placement now
-converges (it had diverged and kept a snapshot with 22% overflow), and
-its route took 13 passes where top-drt-6's took 23. The partition's repair
-margins are derived from part-route-5 stage by stage (doc/plan.rst, "Flow
-and margins"), and the metal-free ECOs of both levels slow hold paths
-under 5 ps. `make signoff` builds both levels in one make with the threads
-pinned per stage. Adding release-3's stage times along its critical path
-(the partition to its global route, the top's stages, route and metal-free
-ECO, finish, sign-off run and flat timing) gives about 3 h 25 min from
-synthesis, 2 h 25 min of it the top's hold stage, route and ECO; that is
-an estimate, made before release-4 ran one (4 h 13 min of wall clock).
+signoff/pending lists what is open at HEAD, each row with its figure and
+cause:
 
-Closed in release-4 (runs/release-4.rst): `make signoff` from a clean
-clone signs off both levels (SIGNOFF PASS) with every project check
-passing, in 4 h 13 min of wall clock. Its fixes, each at the cause that
-release-3 showed: the partition's views give each input pin the standard
-cells' slew limit, so the top's repairs and sign-off judge slew at
-partition inputs (u_part2's scan_in[1] had read 322.9 ps, unjudged); the
-hold stage buffers slow partition pins again in a session of its own and
-repairs slew and setup last, so no slew pin is over at sign-off (worst
-279.6 ps); shift-mode hold at FF on the AXI4-Lite inputs is repaired with
-20 ps of margin, from release-3's measured loss of 18.3 ps, and reads
-+3.9 ps at sign-off; the shift-mode clock swaps time FF alone, as sign-off
-does; the top's extraction waits for the partition's final abstract; the
-top's metal-free ECO takes output port paths to 20 ps of setup, since flat
-timing's port reference register came 15.3 ps before the views' (flat-14
-passes, +9.9 ps at worst); the top's margins are derived in doc/plan.rst,
-"Flow and margins". test=shuffle now catches the shuffle writeback's
-release guard stuck at 1 in u_part1 (top mutants 30 of 30).
+- Route convergence (route_passes, the project's own): on release-5 the
+  top took 9 detailed-route passes to 0 markers, within the goal of about
+  ten, while the partition still had 29 markers after 9 passes; on
+  release-4 they took 13 and 12.
 
-Open at HEAD (signoff/pending):
+Known weaknesses outside signoff/pending:
 
-- Route convergence (route_passes, the project's own row): the top needs
-  13 detailed-route passes to 0 markers and the partition 12, against
-  about ten. The top's last markers lie in the spine's middle on staging
-  slot clock roots and crossbar gather nets (runs/spb_congestion_release-4.png).
+- The mended RTL and the derived budgets have not been signed off at
+  either level, and `make check-budgets` has not run on a layout
+  (release-5 stopped in the partition's route).
 - The bench does not catch the shuffle release guard's mutant when it is
   made in every partition copy, since the interface allows the release
-  order that it gives (runs/bench-2.rst); the partition's sign-off
-  mutants leave 3 of 30 and 2 of 20, above the bars.
-- Margins at sign-off: shift-mode hold at FF +3.9 ps and flat shift-mode
-  hold at SS +2.7 ps are the smallest; the AXI4-Lite inputs lost about
-  16 ps of their 20 ps from the hold stage to sign-off.
+  order that it gives (runs/bench-2.rst). The partition's mutant runs leave
+  3 of 30 and 2 of 20 alive, above the bars.
+- After a power-up that stops the divider before its first edge, the
+  AXI4-Lite block leaves reset one `axi_clk` edge early (the interface
+  specification, "Resets"); the block's registers hold their reset values
+  then.
+- The signoff command's mutant runner twice stopped the top's combined run
+  with "Text file busy" when it started a bench script, and passed when the
+  step ran again. CI runs the mutants in a sign-off run of their own at
+  each level.
 
-The earlier history follows.
-
-Closed: the specification, model and review table (R4 closed by a directed
-test); the RTL at full size with `COLLECTORS` = 2, frozen; the eleven-run
-testbench with coverage and mutants at both levels in CI; constraints by
-mode; the flow through the partition's placement in CI with the floorplan
-check and the early sign-off runs; the partition from synthesis to GDS and
-hand-off views, signed off (SIGNOFF PASS, drt-6) with its scan shift and
-target checks passing; the project's own target checks, flat timing
-script and `make signoff`; the top's scan shift through all 20 chains
-(top-drt-1, and again on top-drt-4's, top-vt-3's, top-vt-5's, top-eco-8's, top-eco-9's and
-top-eco-10's final databases).
-
-Closed in top-drt-4: the top's clock pin slew and its IR drop, each level's
-and both levels' (`make check-ir-levels` passes), and the top's targets
-check on its final database.
-
-Closed in top-vt-3: the top's setup and hold in both modes at every corner
-(sign-off's slack check passes, and its pending row is removed), by a
-metal-free ECO stage (flow/spb/vt_eco.tcl, flow/spb/vt_eco_shift.tcl) that
-swaps threshold flavours on the routed database and checks that no cell is
-added, moved or removed; the DRC's M6.AUX.3 markers of top-drt-4, gone with
-the mended stream; the scan shift through all 20 chains and the target
-and IR checks again, on top-vt-3's final database.
-
-Closed in part-route-5 and top-eco-8 (runs/part-route-5.rst): the
-partition's port buffers sit beside their pins, and its flow, built from
-synthesis, signs off (SIGNOFF PASS) with a metal-free ECO stage of its own
-(flow/common/vt_eco.tcl, with a hold guard seen to fail on a copy that
-sent every cell to SL); the ECO stages read the SPEF before and after the
-SDC, as sign-off does, so that the ports' reference register is chosen on
-routed arrivals; the top's routed ECO routed every net to 0 markers
-(top-eco-7), and the top's routing, DRC and LVS pass, so their pending rows
-are gone; the top's setup and hold pass again after the shift-mode clock
-swaps were given a 3 ps target; the scan, targets and IR checks pass on
-top-eco-8's final database.
-
-Closed in top-eco-9 (runs/top-eco-9.rst): the top's slew. The routed ECO
-moves the buffer of each input port over 180 ps on the routed extraction
-to the middle of its run, clear of the constant banks
-(flow/spb/port_buffers.tcl), and every top pin then passes (worst 317.5
-ps); the top matches part-route-5's abstract, and DRC and IR pass on it.
-
-Closed in top-eco-10 (runs/top-eco-10.rst): the top's routing and LVS,
-and its shift-mode hold at FF. The ECO's closing session
-(flow/spb/eco_fix.tcl) times shift-mode hold with the fast corner alone, as
-sign-off does, adds 34 hold buffers, and routes on from the routed ECO's
-wires until no marker is left (22 passes, 2 hours); the metal-free ECO's
-clock swaps then take shift-mode hold at FF to +3.4 ps at sign-off.
-signoff/pending is empty, and the top signs off (SIGNOFF PASS).
-
-Open: nothing under signoff/pending. The shift-mode ECO session
-(flow/spb/eco_shift.tcl) still times both corners in one session, so that
-the SDC picks the ports' reference register by both; on top-drt-6's route
-it read the AXI4-Lite inputs' hold at -91.3 ps (SS) and -54.8 ps (FF),
-where sign-off, one corner to a session, read -35.1 and -38.3 ps on
-top-vt-8's database, and it added 129 buffers in 39 minutes. The closing
-session now repairs FF with that corner alone; eco_shift.tcl itself was
-not changed in this run, since a change reruns the whole routed ECO.
-
-Weakness known and not yet acted on: the top's sign-off on the partition's
-views does not see the slew that a top net brings into a partition input
-(the view carries no limit there); only the flat run checks it.
-
-The routed ECO's first complete route (top-eco-5, runs/top-eco-2.rst),
-with every net routed from its guides, ended at 0 router markers, and its
-sign-off found no judged DRC marker and no slew miss; flat, the copies'
-slew passed at SS and FF. 53 nets of the shift-mode hold buffers at the
-AXI4-Lite inputs had no guides after the incremental global route and were
-left unrouted, so routing and LVS find them open and shift-mode hold misses
-by up to 29.7 ps at FF on them. flow/spb/eco.tcl now runs a full global
-route after the incremental one, with the global route stage's layer
-adjustment, and stops if any net of two pins or more has no guides
-(FLW-0607, seen to stop on those 53 nets). In its first test that full
-route needed 34 rounds against overflow, where the global route stage
-needed 6, and ended in about 20 minutes with every net guided; the
-detailed route after it takes about 3.5 hours at 8 threads.
-
-Closed in top-vt-5: the partition's views with its on-chip variation at
-its inputs (flow/common/views.tcl, flow/common/view_margins.tcl, with
-`make test-view-margins` in CI). write_timing_model took every setup and
-hold constraint from nominal delays, with the 5% derate left out, and the
-top's sign-off read ls1_in_data[19]'s path 15.6 ps better than flat
-timing (flat-6). Each of the 852 input constraints per view is now raised
-by its derated paths' difference from the nominal ones; on top-eco-5's
-database the probe then read the five worst ls1 inputs 1.5 to 6.9 ps
-worse than flat, where they had been 13.9 to 18.9 ps better. The top's
-metal-free ECO on those views made 241 swaps and 13 clock swaps, and its
-sign-off (top-vt-5) passes setup at +18.9 ps on those paths; the scan,
-targets and IR checks pass on its final database. The model's
-clock-to-output arcs and output transitions stay as written; flat timing
-judges those paths (runs/top-eco-3.rst).
-
-The routed ECO's second complete route (top-eco-6, runs/top-eco-3.rst)
-routed every net (DRC and LVS pass) but its full global route had routed
-6,252 nets around the old wires of all the others, and sent 63 port nets
-round the die: setup -792 ps on 61 port endpoints, 58 output buffers over
-their capacitance limit, 1 router marker, SIGNOFF FAIL with 26 passed.
-flow/spb/eco.tcl now takes every signal wire off first and stops before
-the detailed route on any net whose guides run 200 um beyond its pins
-(FLW-0609, `make test-detour-guard`); tested to the end of its global
-route (eco-grt-2) it routed all 28,478 nets in 41 s, with none unguided
-and none over. The detailed route after that change ran in top-eco-7.
-
-A trial in the partition, not in its flow (part-route-4): moving its 366
-port buffers beside their pins after global placement takes its data
-ports' slew from up to 381.9 ps to 44.5 ps, the cause of flat-6's 11 top
-slew pins, and its sign-off then fails on setup by 4.1 ps inside and on 4
-slew pins up to 334.7 ps at a port buffer's input. The partition's own
-routed ECO, tried on it, stopped in its first route pass on a broken net
-(1,402,774 markers), as the top's first ECO tries did. part-route-5 took
-the port buffers into the flow, with a metal-free ECO in place of that
-routed one.
-
-In two full CI runs the top's `signoff run --only ...,mutants,coverage`
-stopped with "Text file busy" when the command's mutant runner started a
-bench script, and it passed when the step was run again. That is a fault
-of the command's own runner, not of the design. CI runs the mutants in a
-sign-off run of their own at each level. With signoff 1.6d the combined
-run (`--only lock,design,bench,coverage,mutants`) of the top passed once
-more, and the split is kept.
+runs/runs.rst lists every run, with a record beside it of each run that
+decided something. The earlier routed ECO scripts, flow/common/eco.tcl for
+the partition (part-route-5) and flow/spb/eco.tcl, eco_shift.tcl and
+eco_fix.tcl for the top (top-eco-10), are no longer part of the flow: no
+make rule or CI step reads them, and they run at af721f8 (`make
+eco-spb_part`, `build/spb/eco_shift.odb`, `eco-spb` and `eco-fix-spb`
+there).
 
 ## Documents
 
@@ -274,9 +128,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, the four-state reset check, the views'
-constraint rewrite test, `signoff run --only lock,design,bench,coverage`
-and `--only mutants` at both levels, the partition's flow through global placement, `signoff
-run --early` at both levels and the floorplan check. Other targets:
+constraint rewrite test, the budget check's test, `signoff run --only
+lock,design,bench,coverage` and `--only mutants` at both levels, the
+partition's flow through global placement, `signoff run --early` at both
+levels and the floorplan check. Other targets:
 
 | target | what it does |
 |---|---|
@@ -292,8 +147,8 @@ run --early` at both levels and the floorplan check. Other targets:
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
 | `make bench-local` | every bench run, built locally with Verilator |
 | `make bench-power-up` | the power-up run from `POWER_UP_STARTS` random register states (1000 by default), four at a time |
-| `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, on which the top is placed and routed |
-| `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF, each in two passes, and a last session at SS that repairs slew and setup again (flow/spb/hold.tcl) |
+| `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, each input's setup constraint padded by the partition's slack under its budget, on which the top is placed and routed |
+| `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF, each in two passes, and a last session at SS that repairs slew and setup again (flow/spb/hold.tcl); `HOLD_START` and `HOLD_SESSIONS` resume it from a session's database |
 | `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
