@@ -101,11 +101,11 @@ before and after the SDC as sign-off does and so picks the ports'
 reference register on routed arrivals; they are not sign-off figures.
 
 The partition's route, on 6 threads, had not ended when the run was
-stopped at the end of the working session, after 9 passes with 29 markers left, and pass 10 at 18 after 4 h 14 min on 6 threads:
+stopped, after 11 passes with 7 markers left, and pass 12 at 40% with 7, 4 h 46 min in on 6 threads:
 
 ::
 
-    spb_part   22,157 5,220 4,493 699 171 61 34 29 29, and 18 at 80% of pass 10
+    spb_part   22,157 5,220 4,493 699 171 61 34 29 29 7 7 (pass 12 not ended)
     release-4  21,669 5,335 4,360 558 105 47 26 17 3 3 3 0   12 passes, 8,118 s at 6 threads
 
 Not run

@@ -906,6 +906,6 @@ estimate.
      - n/a
      - n/a
      - 0 (global route)
-     - 29 router markers after 9 passes, 18 at 80% of pass 10 (not ended)
+     - 7 router markers after 11 passes (pass 12 not ended)
      - n/a
      - release-5.rst

@@ -23,7 +23,7 @@ the top's side of every partition pin to them. release-5, `make signoff`
 from a clean clone of this RTL and these budgets, did not reach sign-off
 (runs/release-5.rst). The top was routed on the padded early views in 9
 passes to 0 markers (7,994 s at 9 threads), and the partition's route had
-29 markers left after 9 passes, 4 h 14 min in, when the run was stopped.
+7 markers left after 11 passes, 4 h 46 min in, when the run was stopped.
 No sign-off run, flat run or budget check has run on this RTL. The figures
 in the table below are release-4's unless the row names release-5, so they
 describe the RTL before the mends. RTL freeze is declared from commit
@@ -63,7 +63,7 @@ typical-only fakeram model and are estimates.
 | flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-14: all four sessions pass; setup +9.9 ps (func SS), hold +17.9 ps (func SS), +2.7 ps (shift SS), +5.4 ps FF in both modes, no pin over its slew limit at either level (`make check-flat-timing`) | flat-14 | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels (partition 482 lines, 156 branches) | CI at 0b14719 | met |
 | mutants | sign-off's bars (85% all, 70% control) | partition 27 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | CI at 0b14719 | met |
-| route convergence | about ten detailed-route passes a level | top 9 (release-5), partition 29 markers after 9 passes (release-5, not ended); release-4: top 13, partition 12 | release-5, release-4 | open (signoff/pending) |
+| route convergence | about ten detailed-route passes a level | top 9 (release-5), partition 7 markers after 11 passes (release-5, not ended); release-4: top 13, partition 12 | release-5, release-4 | open (signoff/pending) |
 | partition cells | planned 26,000 | 35,275 at synthesis | release-4 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
@@ -74,7 +74,7 @@ cause:
 
 - Route convergence (route_passes, the project's own): on release-5 the
   top took 9 detailed-route passes to 0 markers, within the goal of about
-  ten, while the partition still had 29 markers after 9 passes; on
+  ten, while the partition still had 7 markers after 11 passes; on
   release-4 they took 13 and 12.
 
 Known weaknesses outside signoff/pending:
