@@ -101,7 +101,8 @@ before and after the SDC as sign-off does and so picks the ports'
 reference register on routed arrivals; they are not sign-off figures.
 
 The partition's route, on 6 threads, had not ended when the run was
-stopped, after 11 passes with 7 markers left, and pass 12 at 40% with 7, 4 h 46 min in on 6 threads:
+stopped: 7 markers were left after 11 passes, and pass 12 was at 40%,
+4 h 46 min in.
 
 ::
 
