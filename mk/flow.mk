@@ -26,10 +26,12 @@ cts_scripts = $(COMMON) $(call stage_script,$(1),cts) flow/common/reports.tcl fl
 
 # Detailed routing is the one long run, so it takes more threads, pinned per
 # block since a route repeats exactly only at the same count. `make signoff`
-# routes the partition beside the top's stages and the top's route, so the
-# two routes share this machine's 15 cores: 6 for the partition, whose route
-# ends well before the top's, and 9 for the top.
-ROUTE_THREADS_spb_part ?= 6
+# routes the partition beside the top's stages, and the partition's route is
+# the longer of the two. Its multi-threaded passes end before the top's hold
+# stage does, and its later guide passes run on one thread, so the two
+# routes share this machine's 15 cores with 12 for the partition and 9 for
+# the top.
+ROUTE_THREADS_spb_part ?= 12
 ROUTE_THREADS_spb ?= 9
 
 # The stage that each block finishes from. The partition finishes from its
