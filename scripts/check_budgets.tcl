@@ -37,6 +37,7 @@ set top_sdc [setting BUDGET_TOP_SDC constraints/spb_func.sdc]
 set netlist [setting BUDGET_TOP_NETLIST build/signoff/spb/layout/final.v]
 set spef [setting BUDGET_TOP_SPEF build/signoff/spb/parasitics/$kit_corner.spef]
 set view [setting BUDGET_PART_VIEW build/spb_part/views/spb_part_$corner.lib]
+set abstract [setting BUDGET_PART_LEF build/spb_part/views/spb_part.lef]
 set out_dir [setting BUDGET_OUT build/checks/budgets]
 set clock_file $out_dir/partition_clock_$corner.txt
 file mkdir $out_dir
@@ -188,12 +189,30 @@ verdict 1 partition_clock "mean register clock arrival $inner ps behind the cloc
 source flow/common/asap7.tcl
 suppress_msg 1212
 set libs [concat [kit_liberty $kit_corner {L R SL}] $macro_libs [list $view]]
-foreach file [concat $libs $netlist $spef $top_sdc] {
+foreach file [concat $libs $netlist $spef $top_sdc $abstract] {
   if { ![file readable $file] } {
     verdict 0 files "$file is missing"
     finish
   }
 }
+
+# SUPPLY PINS
+# The view carries the partition's supply pins as plain inputs, and only the
+# abstract tells them from signals, by USE POWER or USE GROUND.
+set handle [open $abstract]
+set text [read $handle]
+close $handle
+set supplies {}
+foreach {block name body} [regexp -all -inline {\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\M} $text] {
+  if { [regexp {\mUSE\s+(POWER|GROUND)\s*;} $body] } {
+    lappend supplies $name
+  }
+}
+if { [llength $supplies] == 0 } {
+  verdict 0 supplies "$abstract has no pin with USE POWER or USE GROUND"
+  finish
+}
+verdict 1 supplies "[join $supplies {, }] from $abstract"
 foreach lib $libs {
   read_liberty $lib
 }
@@ -289,7 +308,7 @@ foreach copy $copies {
   foreach pin [get_pins $copy/*] {
     set name [get_property $pin lib_pin_name]
     set direction [get_property $pin direction]
-    if { [matches $name [concat $clock_ports $case_ports]] } {
+    if { [matches $name [concat $clock_ports $case_ports]] || $name in $supplies } {
       continue
     }
     set row ""

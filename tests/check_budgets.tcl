@@ -1,7 +1,8 @@
 # The budget check (scripts/check_budgets.tcl) on a small design
 # (tests/budget_case.tcl) with the partition's own budget table: it must
 # pass at both corners, and fail on a table with a too-small maximum, on a
-# table that leaves a pin without a budget and on a missing parasitics file.
+# table that leaves a pin without a budget, on a missing parasitics file and
+# on an abstract that does not mark the supply pins.
 set dir [expr { [info exists ::env(TEST_DIR)] ? $::env(TEST_DIR) : "build/checks/budget_test" }]
 file delete -force $dir
 file mkdir $dir
@@ -25,6 +26,7 @@ proc check { label corner constraints {extra {}} {partition 1} } {
   set settings [list BUDGET_CORNER=$corner BUDGET_OUT=$out BUDGET_PART_SDC=$constraints/spb_part_func.sdc \
     BUDGET_PART_NETLIST=$dir/spb_part.v BUDGET_PART_SPEF=$dir/spb_part.spef \
     BUDGET_TOP_NETLIST=$dir/spb.v BUDGET_TOP_SPEF=$dir/spb.spef BUDGET_PART_VIEW=$dir/spb_part_$corner.lib \
+    BUDGET_PART_LEF=$dir/spb_part.lef \
     BUDGET_TOP_SDC=tests/cases/budgets/spb_func.sdc {*}$extra]
   if { $partition } {
     catch { exec env {*}$settings sta -no_init -exit scripts/partition_clock_mean.tcl > $out.partition.log 2>@1 }
@@ -62,6 +64,33 @@ foreach corner {slow fast} {
   exec env TEST_DIR=$dir BUDGET_CORNER=$corner sta -no_init -exit tests/budget_views.tcl > $dir/views_$corner.log 2>@1
 }
 
+# SUPPLY PINS
+# The flow's views carry the partition's supply pins as plain inputs, which
+# the small design's netlist lacks: each view gets them here, and the
+# abstract marks them.
+foreach corner {slow fast} {
+  set handle [open $dir/spb_part_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set pins "\n    pin(\"VSS\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n    pin(\"VDD\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+  if { [regsub {(\n\s*cell\s*\(\s*"?spb_part"?\s*\)\s*\{)} $text "\\1$pins" text] != 1 } {
+    error "no cell spb_part in $dir/spb_part_$corner.lib"
+  }
+  set handle [open $dir/spb_part_$corner.lib w]
+  puts -nonewline $handle $text
+  close $handle
+}
+proc write_abstract { file ground } {
+  set handle [open $file w]
+  puts $handle "VERSION 5.8 ;\nMACRO spb_part\n  CLASS BLOCK ;"
+  puts $handle "  PIN VDD\n    DIRECTION INOUT ;\n    USE POWER ;\n  END VDD"
+  puts $handle "  PIN VSS\n    DIRECTION INOUT ;\n    USE $ground ;\n  END VSS"
+  puts $handle "  PIN core_clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n  END core_clk"
+  puts $handle "END spb_part\nEND LIBRARY"
+  close $handle
+}
+write_abstract $dir/spb_part.lef GROUND
+
 # THE TABLE AS IT STANDS
 foreach corner {slow fast} {
   lassign [check good_$corner $corner constraints] code text
@@ -88,6 +117,13 @@ expect [expr { $code != 0 && [regexp -all -line {^FAIL unmatched/u_part\d: u_par
 lassign [check missing slow constraints [list BUDGET_TOP_SPEF=$dir/none.spef]] code text
 expect [expr { $code != 0 && [regexp -line {^FAIL files: .*none.spef is missing} $text] }] missing \
   "[lindex [regexp -inline -line {^FAIL .*$} $text] 0]"
+
+# A SUPPLY PIN THAT THE ABSTRACT DOES NOT MARK
+write_abstract $dir/spb_part_signal.lef SIGNAL
+lassign [check signal_supply slow constraints [list BUDGET_PART_LEF=$dir/spb_part_signal.lef]] code text
+expect [expr { $code != 0 && [regexp -all -line {^FAIL unmatched/u_part\d: u_part\d/VSS } $text] == 4 &&
+               [regexp -all -line {^FAIL unmatched/u_part\d: u_part\d/VDD } $text] == 0 }] signal_supply \
+  "[lindex [regexp -inline -line {^FAIL unmatched.*$} $text] 0]"
 
 # A CONSTRAINT THE READER DOES NOT KNOW
 set unknown [constraints_with unknown spb_part_func.sdc {^(source .*spb_part_budgets\.tcl\])$} \
