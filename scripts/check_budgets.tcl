@@ -200,12 +200,17 @@ foreach file [concat $libs $netlist $spef $top_sdc $abstract] {
 # The view carries the partition's supply pins as plain inputs, and only the
 # abstract tells them from signals, by USE POWER or USE GROUND.
 set handle [open $abstract]
-set text [read $handle]
+set lines [split [read $handle] \n]
 close $handle
 set supplies {}
-foreach {block name body} [regexp -all -inline {\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\M} $text] {
-  if { [regexp {\mUSE\s+(POWER|GROUND)\s*;} $body] } {
-    lappend supplies $name
+set pin ""
+foreach line $lines {
+  if { [regexp {^\s*PIN\s+(\S+)\s*$} $line -> name] } {
+    set pin $name
+  } elseif { $pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin } {
+    set pin ""
+  } elseif { $pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line] } {
+    lappend supplies $pin
   }
 }
 if { [llength $supplies] == 0 } {
