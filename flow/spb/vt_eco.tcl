@@ -47,6 +47,60 @@ proc flavour_master { master flavour } {
   return [[ord::get_db] findMaster $name]
 }
 
+# Swapped cells mark their nets for the global router, whose callback
+# crashed (signal 11 in GlobalRouter::addDirtyNet) until the incremental
+# mode was started; nothing is routed again.
+global_route -start_incremental
+
+# CLOCK TRUNK
+# The clock tree stage delays the top's register tree against the partition
+# branch by the middle of the view's earliest and latest clock tree path
+# (307.3 ps at SS on release-5's early view), while the partitions'
+# registers sit at their mean of 260.8 ps behind the pin. Flat timing then
+# found the top's registers 46.6 ps later than the partitions' at SS, the
+# staging registers up to 80.5 ps from the mean (bound 55.6 ps) and inputs
+# 3.4 ps short of hold. The trunk of the register tree takes the SL
+# flavour, which moved the top's mean by 40 ps at SS and 13 ps at FF in
+# flat timing: each register's clock path above its leaf buffer and that
+# buffer's parent, up to the delay chain. The leaves and parents (696 cells
+# for 10.7 ps) stay, and so does the chain, which also sets the AXI clock's
+# branch against the core's (swapped, it took flat FF hold at
+# u_axi/axi_rdata[3]_reg to -4.4 ps).
+set trunk {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] is_memory] } {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" } {
+    continue
+  }
+  set level 0
+  foreach point [lrange [$path pins] 1 end] {
+    if { [$point is_top_level_port] || [get_property $point direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $point]
+    set name [get_full_name $cell]
+    if { [string match clk_delay_buffer_* $name] } {
+      break
+    }
+    incr level
+    if { $level >= 3 } {
+      dict set trunk $name [sta::sta_to_db_inst $cell]
+    }
+  }
+}
+set trunk_swaps 0
+dict for {name inst} $trunk {
+  set master [$inst getMaster]
+  if { [flavour_of [$master getName]] in {R L} } {
+    $inst swapMaster [flavour_master $master SL]
+    incr trunk_swaps
+  }
+}
+utl::info FLW 674 "Clock trunk: $trunk_swaps of [dict size $trunk] cells take the SL flavour."
+
 # SETUP
 # The cells of the worst setup path's data part take the next faster
 # flavour, R to L to SL, a round at a time, until it meets the stage's
@@ -54,10 +108,6 @@ proc flavour_master { master flavour } {
 # flow's view, but took the routes off the 9 nets of the cells that it
 # swapped, which sign-off then found without parasitics (top-vt-1);
 # swapMaster alone keeps them.
-# Swapped cells mark their nets for the global router, whose callback
-# crashed (signal 11 in GlobalRouter::addDirtyNet) until the incremental
-# mode was started; nothing is routed again.
-global_route -start_incremental
 set faster {R L L SL}
 set setup_swaps 0
 for { set round 0 } { $round < 30 } { incr round } {
