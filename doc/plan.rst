@@ -321,7 +321,14 @@ comes before the route:
   (-28.2 ps, +20.1 ps on the view, whose constraints take no slew).
 - The route takes no net without guides and no net whose guides run
   200 um beyond its pins. After it, only threshold swaps remain; paths to
-  output ports take faster flavours to 20 ps of setup (below). The
+  output ports take faster flavours to 20 ps of setup (below).
+- The metal-free ECO first swaps the trunk of the top's register clock
+  tree to SL, above each register's leaf buffer and its parent and below
+  the delay chain. The tree stage delays the register tree by the middle
+  of the partition view's earliest and latest clock tree path, which lies
+  past the partitions' mean register arrival (307.3 against 260.8 ps at
+  SS on release-5), and the swaps took the top's mean from 46.6 ps after
+  the partitions' to 9.4 ps after at SS. The
   shift-mode swaps of clock cells time FF alone, as sign-off does: with
   both corners loaded the stage read 3 ps or more at an AXI4-Lite input
   where sign-off read -0.09 ps (release-3).
@@ -373,10 +380,11 @@ spb        output port setup      20 ps  the metal-free ECO's target for
                                          (release-4), plus the 5 ps
 =========  =====================  =====  ==================================
 
-In ``make signoff`` the partition routes on 6 threads beside the top's
-stages on 4 and its route on 9, so that the machine's 15 cores are not
-oversubscribed. The partition's sign-off run then takes 6 while the top
-routes, and the top's run 12.
+In ``make signoff`` the partition routes on 12 threads beside the top's
+stages on 4. Its multi-threaded passes end before the top's route starts on
+9, and its later guide passes run on one thread, so the machine's 15 cores
+are not oversubscribed. The partition's sign-off run then takes 6 while the
+top routes, and the top's run 12.
 
 Budgets
 -------

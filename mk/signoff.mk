@@ -74,10 +74,10 @@ signoff-run-%:
 # the top's stages (the top is placed and routed on the partition's early
 # views, mk/flow.mk), and each sign-off run and project check starts once
 # what it reads is built. The steps of a level follow one another, so that
-# the threads in use stay within the 15 cores: the partition's route (6
-# threads), then its sign-off run (6) and checks, beside the top's stages (4)
-# and route (9); the top's sign-off run then takes 12, and the last checks
-# one each. A failed step leaves the others running (make -k), and the
+# the threads in use stay within the 15 cores: the partition's route (12
+# threads, one in its later guide passes), then its sign-off run (6) and
+# checks, beside the top's stages (4) and route (9); the top's sign-off run
+# then takes 12, and the last checks one each. A failed step leaves the others running (make -k), and the
 # summary lists every step as passed, FAILED or not run, with each stage's
 # time.
 SIGNOFF_LOGS := build/make_signoff

@@ -890,22 +890,42 @@ estimate.
      - power_up fails from 7 of 1000 random starts at 9f41871, from none after the mends
      - bench-3.rst
    * - release-5
-     - spb
-     - `make signoff` from a clean clone at 0b14719 (mended RTL, derived budgets, early views padded to them); hold stage resumed at 7cc15aa from its shift SS session after DPL-0036 in shift FF; one route on 9 threads (9 passes, 7,994 s); stopped before extraction, which waits for the partition's final abstract
-     - +93.5 (route stage, early views, estimate)
+     - spb_part
+     - `make signoff` from clean clones of 807e627 to 291ec07 in one build folder: route on 12 threads (12 passes, 7,505 s), metal-free ECO, finish, views; sign-off SIGNOFF PASS, 28 passed (recorded)
+     - +10.8 (func SS)
      - 0
-     - -33.3 SS, -38.7 FF (route stage, op_data inputs; before the metal-free ECO, not sign-off figures)
+     - +5.9 (FF); +24.7 (SS)
      - 0 (global route)
-     - 0 router markers
-     - n/a
+     - 0 router markers; DRC, LVS pass
+     - 6,022.6 um2 of cells; 286,022 um of wire; power 23.0 mW (estimate)
      - release-5.rst
    * - release-5
-     - spb_part
-     - the same `make signoff`: synthesis to global route kept from its first start, detailed route on 6 threads started again at 09:07 and stopped with the session
-     - n/a
-     - n/a
-     - n/a
+     - spb
+     - the same `make signoff`, on the padded early views: hold stage (resumed after DPL-0036 in shift FF), one route on 9 threads (9 passes, 7,994 s), metal-free ECO with the clock-trunk swaps (291ec07, 140 cells to SL); sign-off SIGNOFF PASS, 29 passed (recorded); before the trunk swaps also SIGNOFF PASS, setup +8.3
+     - +49.1 (func SS, ls1_in_data[48] into u_part1)
+     - 0
+     - +5.3 (FF, both modes); +20.9 (SS)
      - 0 (global route)
-     - 7 router markers after 11 passes (pass 12 not ended)
+     - 0 router markers; DRC, LVS, IR pass
+     - 4,262.2 um2 of cells; 364,564 um of wire; power 105.3 mW (estimate)
+     - release-5.rst
+   * - release-5 flat
+     - spb with four spb_part
+     - flat timing on release-5's sign-off outputs: 2 of 4 fail before the trunk swaps (hold -3.4 func SS, -3.5 shift SS; staging registers 80.5 ps off the mean), 4 of 4 pass after
+     - +10.8 (func SS)
+     - 0
+     - +20.9 (SS); +5.3 (FF, both modes)
+     - n/a
+     - no slew pin over its limit
+     - release-5 sign-off outputs
+     - release-5.rst
+   * - release-5 budgets
+     - spb with four spb_part
+     - `make check-budgets` on release-5's sign-off outputs after the trunk swaps: fails 9 rows at SS and 1 at FF (16 and 3 before)
+     - -116.2 (u_part1 shf_out_valid, output max)
+     - n/a
+     - -4.4 (u_part3 shf_out_data[42], output min)
+     - n/a
+     - n/a
      - n/a
      - release-5.rst

@@ -8,80 +8,85 @@ partition (`spb_part`) four times. Each partition has two IEEE 754 binary32
 FMA lanes, a quarter of every register in four 256x64 banks, two operand
 collectors and a load-store port to its L1 neighbor.
 
-![partition layout, release-4](runs/spb_part_layout_release-4.png)
+![partition layout, release-5](runs/spb_part_layout_release-5.png)
 
-![top layout, release-4](runs/spb_layout_release-4.png)
+![top layout, release-5](runs/spb_layout_release-5.png)
 
-**Status: not signed off at HEAD.** release-4 (runs/release-4.rst) signed
-off both levels, every project check and flat timing (SIGNOFF PASS at both
-levels) on the RTL before two mends: return credits (8b885e1) and the
-divider stop at power-up (8c24ba9), each with a bench case that failed
-before it (runs/bench-3.rst). The partition's port budgets are now derived
-from the frozen floorplan (807e627, the plan, "Budgets"), the top is placed
-and routed on early views padded to them, and `make check-budgets` holds
-the top's side of every partition pin to them. release-5, `make signoff`
-from a clean clone of this RTL and these budgets, did not reach sign-off
-(runs/release-5.rst). The top was routed on the padded early views in 9
-passes to 0 markers (7,994 s at 9 threads), and the partition's route had
-7 markers left after 11 passes, 4 h 46 min in, when the run was stopped.
-No sign-off run, flat run or budget check has run on this RTL. The figures
-in the table below are release-4's unless the row names release-5, so they
-describe the RTL before the mends. RTL freeze is declared from commit
-a603faf on: later RTL changes need a reason from a report, a review or a
-failing test (438767e came from the top's global-route overflow, 8b885e1
-and 8c24ba9 from test=linkloss and test=power_up). The die of each level is
+**Status: not signed off.** release-5 (runs/release-5.rst), `make signoff`
+from clean clones of this RTL and flow, gives SIGNOFF PASS at both levels,
+and flat timing, the scan, target and IR checks all pass. The top's side
+of the partition pins misses its budgets in 9 rows at SS and 1 at FF
+(`make check-budgets`, signoff/pending), and the partition's route took 12
+passes against the plan's about ten. The RTL carries two mends made after
+release-4, return credits (8b885e1) and the divider stop at power-up
+(8c24ba9), each with a bench case that failed before it
+(runs/bench-3.rst). The partition's port budgets are derived from the
+frozen floorplan (the plan, "Budgets"), and the top is placed and routed
+on early views padded to them. RTL freeze is declared from commit a603faf
+on: later RTL changes need a reason from a report, a review or a failing
+test (438767e came from the top's global-route overflow, 8b885e1 and
+8c24ba9 from test=linkloss and test=power_up). The die of each level is
 given in the plan, "Sizes at RTL freeze", and is also a locked goal
 (`die_area_um2`).
 
 ## Targets and results
 
-The run of each figure is named, with its record in runs/. release-4 is
-`make signoff` from a clean clone at both levels (runs/release-4.rst), on
-the RTL before the two mends, and flat-14 its flat timing; the state
-column says whether the named run met the target. Slack and power that involve an SRAM rest on the
+The run of each figure is named, with its record in runs/. release-5 is
+`make signoff` at both levels with its flat timing and budget check
+(runs/release-5.rst); the state column says whether the named run met the
+target. Slack and power that involve an SRAM rest on the
 typical-only fakeram model and are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput at `COLLECTORS` = 2 on the plan's streams (FFMA with ra, rb, rc, rd in banks 0 to 3; SHFL with ra in bank 0, rd in bank 1; the plan, "Throughput") | at least 250 warp instr. per 1000 cycles | 250 | `test=workload` in CI's sign-off bench at 0b14719, the RTL after the mends (bench-3) | met |
 | shuffle latency, first read to last write | at most 14 cycles | 13 | `test=workload` in CI's sign-off bench at 0b14719 (bench-3) | met |
-| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +12.5 ps (gen_collector[1].u_collector/present[7]_reg to u_lane_low/operand_c[8]_reg); top +12.9 ps (u_shuffle/u_staging/slot_valid[11]_reg to u_shuffle/u_crossbar/out_data[209]_reg) | release-4 | met |
-| hold at SS and FF | no negative slack | partition +21.5 ps SS, +5.5 ps FF (op_const[15] to u_op_queue/held_op[15]_reg); top func +18.3 ps SS, +5.4 ps FF, shift +17.8 ps SS, +3.9 ps FF (axi_wvalid to u_axi/w_held_reg) | release-4 | met |
-| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | release-4 | met |
-| port budgets: top ports (op 610, ls 500/445, fill 390, AXI 1100 ps) and partition pins (plan, "Budgets") | as given; every partition pin within its budget from both sides, in all four copies | top ports: sign-off sdc check; partition: signs off against the table; top side of the partition pins: not yet measured, worst margin at SS and at FF with its pin group and copy (`make check-budgets`) | next run of both levels | open |
-| SLVT share per level | at most 28% | partition 1.22%, top 1.53% (`make check-targets-*`) | release-4 | met |
-| partition utilization at RTL freeze | 54% | 54.08% placed scan netlist | release-4 | met |
-| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | release-4 (`make check-targets-spb`) | met |
-| outline | 4:3, long edge north | 342.14 x 256.50 um | release-4 | met |
-| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | release-4 | met |
-| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | release-4 | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.28%; top 1.03% (VSS), 0.94% (VDD); both levels 1.32% (`make check-ir-levels`) | release-4 | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | partition 31.8 ps; top 46.1 ps | release-4 | met |
-| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 234.6 ps); top passes (worst 279.6 ps, u_shuffle/u_crossbar/out_data[243]_reg/D), partition inputs included | release-4 | met |
-| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, DRC and LVS pass | release-4 | met |
-| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | release-4 (`make check-scan-*`) | met |
-| flat timing across both levels | no negative slack, no slew over the Liberty limit | flat-14: all four sessions pass; setup +9.9 ps (func SS), hold +17.9 ps (func SS), +2.7 ps (shift SS), +5.4 ps FF in both modes, no pin over its slew limit at either level (`make check-flat-timing`) | flat-14 | met |
+| setup at SS, 0.63 V, 100 C, OCV, 900 MHz | no negative slack | partition +10.8 ps (u_writeback_shuffle/write_request[65]_reg to bank 3); top +49.1 ps (ls1_in_data[48] into u_part1) | release-5 | met |
+| hold at SS and FF | no negative slack | partition +24.7 ps SS, +5.9 ps FF (u_writeback_shuffle/in_data[43]_reg to u_data/entry[811]_reg); top +20.9 ps SS, +5.3 ps FF in both modes (u_shuffle/u_staging/buffer_data[543]_reg to buffer_data[570]_reg) | release-5 | met |
+| uncertainty 30 ps setup, 10 ps hold | in every SDC | sign-off sdc check passes | release-5 | met |
+| port budgets: top ports (op 610, ls 500/445, fill 390, AXI 1100 ps) and partition pins (plan, "Budgets") | as given; every partition pin within its budget from both sides, in all four copies | top ports: sign-off sdc check passes; partition: signs off against the table; top side (`make check-budgets`): 9 rows fail at SS, worst shf_out_valid -116.2 ps (u_part1), op_data -28.1 ps, op_ready -14.8 ps, scan_in -2.6 ps; 1 at FF, shf_out_data[42] -4.4 ps (u_part3) | release-5 | missed (signoff/pending) |
+| SLVT share per level | at most 28% | partition 1.32%, top 3.06% (`make check-targets-*`) | release-5 | met |
+| partition utilization at RTL freeze | 54% | 54.09% placed scan netlist | release-5 | met |
+| channels between partitions | at most 12 um | 11.60 to 11.78 um north, middle and south, 6.00 um east and west | release-5 (`make check-targets-spb`) | met |
+| outline | 4:3, long edge north | 342.14 x 256.50 um | release-5 | met |
+| north and south pins | ls0-ls3, op, fill, axi; clock and scan south | scripts/check_floorplan_top.tcl passes; north pins from 80.22 to 261.42 um | release-5 | met |
+| layers | M1-M6 partition, M1-M7 top, M8/M9 power | sign-off routing layers pass at both levels | release-5 | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.31%; top 1.03%; both levels 1.35% (`make check-ir-levels`) | release-5 | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | partition 36.0 ps; top 48.5 ps | release-5 | met |
+| signal slew at SS | at most 320 ps (Liberty) | partition passes (worst 255.5 ps); top passes (worst 306.4 ps, u_shuffle/u_crossbar/_657_/A), partition inputs included | release-5 | met |
+| DRC, LVS, routing | no error beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, DRC and LVS pass | release-5 | met |
+| scan shift through every chain | all chains | partition: 4 chains, 0 bits wrong; top: 20 chains, 0 bits wrong | release-5 (`make check-scan-*`) | met |
+| flat timing across both levels | no negative slack, no slew over the Liberty limit | all four sessions pass; setup +10.8 ps (func SS), hold +20.9 ps SS and +5.3 ps FF in both modes, port registers at most 42.1 ps from the mean, no pin over its slew limit (`make check-flat-timing`) | release-5 | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels (partition 482 lines, 156 branches) | CI at 0b14719 | met |
 | mutants | sign-off's bars (85% all, 70% control) | partition 27 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | CI at 0b14719 | met |
-| route convergence | about ten detailed-route passes a level | top 9 (release-5), partition 7 markers after 11 passes (release-5, not ended); release-4: top 13, partition 12 | release-5, release-4 | open (signoff/pending) |
-| partition cells | planned 26,000 | 35,275 at synthesis | release-4 | over the plan |
+| route convergence | about ten detailed-route passes a level | top 9, partition 12 | release-5 | missed (signoff/pending) |
+| partition cells | planned 26,000 | 35,295 at synthesis | release-5 | over the plan |
 | SRAMs | 18 | 18 (4 per partition, 2 at the top) | synthesis | met |
 
 ## Open items
 
-signoff/pending lists what is open at HEAD, each row with its figure and
-cause:
+signoff/pending lists what is open, each row with its figure and cause:
 
-- Route convergence (route_passes, the project's own): on release-5 the
-  top took 9 detailed-route passes to 0 markers, within the goal of about
-  ten, while the partition still had 7 markers after 11 passes; on
-  release-4 they took 13 and 12.
+- Port budgets (port_budgets, the project's own): on release-5 the top
+  misses the shf_out row at shf_out_valid in all four copies by 35.0 to
+  116.2 ps. That pin ends at the twelve staging slots' clock gates and the
+  full flags' 16-input AND, which the row, a wire to a register, does not
+  count. The op_data and op_const inputs of u_part1 and u_part2 arrive up
+  to 28.1 ps late from the fan-out registers behind the ingress clock
+  gate, op_ready's issue gate needs up to 14.8 ps more than its row, and
+  u_part3's scan_in[1] arrives 2.6 ps late. At FF, u_part3's
+  shf_out_data[42] is 4.4 ps short.
+- Route convergence (route_passes, the project's own): the partition took
+  12 detailed-route passes and the top 9, against about ten.
 
 Known weaknesses outside signoff/pending:
 
-- The mended RTL and the derived budgets have not been signed off at
-  either level, and `make check-budgets` has not run on a layout
-  (release-5 stopped in the partition's route).
+- The top's clock tree stage delays its register tree by the middle of the
+  partition view's earliest and latest clock tree path, which lies 33 ps
+  past the partitions' mean register arrival on release-5's final view and
+  46.6 ps past it on the early one. The top's metal-free ECO makes up for
+  it by swapping the register tree's trunk to SL (flow/spb/vt_eco.tcl),
+  a set chosen on release-5's flat timing.
 - The bench does not catch the shuffle release guard's mutant when it is
   made in every partition copy, since the interface allows the release
   order that it gives (runs/bench-2.rst). The partition's mutant runs leave
@@ -141,7 +146,7 @@ levels and the floorplan check. Other targets:
 | `make check-targets-spb` | SLVT share of the top's own cells, then the top's floorplan check (outline, channels, pin order, partition pin sides, layers), both on the final top database |
 | `make check-flat-timing` | flat timing of both levels from the sign-off outputs, four sessions (see below) |
 | `make check-budgets` | the top's side of every partition pin against the partition's budget table, at SS and FF in func mode, from the sign-off outputs (see below) |
-| `make test-budget-check` | the budget check on a small design: it must pass on the table as it stands and fail on a too-small maximum, a pin without a budget, an unknown constraint, an unparsed clock file and a missing file (in CI) |
+| `make test-budget-check` | the budget check on a small design: it must pass on the table as it stands and fail on a too-small maximum, a pin without a budget, a supply pin that the abstract does not mark, an unknown constraint, an unparsed clock file and a missing file (in CI) |
 | `make signoff` | every level built to GDS, both sign-off runs and every project check (see below) |
 | `make check-ir-levels` | adds the `ir_drop_pct` figures of the partition's and the top's sign-off reports and holds the sum to 3% |
 | `make collectors2` | the sustained workload at `COLLECTORS` = 2 on a scratch copy |
@@ -149,7 +154,7 @@ levels and the floorplan check. Other targets:
 | `make bench-power-up` | the power-up run from `POWER_UP_STARTS` random register states (1000 by default), four at a time |
 | `make early-views-spb_part` | the partition's early views in build/spb_part/early: the abstract of its floor plan and a Liberty view per corner from its global route, each input's setup constraint padded by the partition's slack under its budget, on which the top is placed and routed |
 | `make hold-spb` | the top's hold stage on the global route, one corner loaded a session as sign-off times them: functional mode at SS (with slew and setup) and at FF, then shift mode at SS and at FF, each in two passes, and a last session at SS that repairs slew and setup again (flow/spb/hold.tcl); `HOLD_START` and `HOLD_SESSIONS` resume it from a session's database |
-| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): threshold swaps for setup and slew (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
+| `make vt-eco-spb` | the top's metal-free ECO on the database that `VT_FROM_spb` names (`routed` by default): the register clock tree's trunk to SL, then threshold swaps for setup, slew and hold (flow/spb/vt_eco.tcl), then for the capture clocks of shift-mode hold misses, to 3 ps (flow/spb/vt_eco_shift.tcl) |
 | `make vt-eco-spb_part` | the partition's metal-free ECO on its routed database, the stage it finishes from: threshold swaps for setup (a cell with under 16 ps of hold slack keeps its flavour) and slew, stopping if hold ends below its margin and where it began (flow/common/vt_eco.tcl) |
 | `make test-flavour-guard` | the metal-free ECO's guard on the routed top (`FLAVOUR_DB`), with an unchanged database, a flavour swap, and a moved, a resized and a new cell, of which it must stop the last three |
 | `make test-detour-guard` | the route stage's detour check (FLW-0609) on a routed database without detours (`DETOUR_GOOD`, top-drt-4's by default) and on one with them (`DETOUR_BAD`, at least `DETOUR_BAD_COUNT` = 63 nets); the default bad database, build/spb/top-eco-6-eco.odb, is a copy of top-eco-6's eco.odb kept in the build folder |
@@ -214,7 +219,11 @@ top-eco-7, a probe) are in runs/part-route-5.rst: flat-9 fails func SS and
 shift SS on slew at 8 top pins and func SS on one port register clock, and
 flat-10 finds no copy pin over the slew limit. flat-11 (part-route-5 with
 top-eco-9) passes all four sessions (runs/top-eco-9.rst), and so does
-flat-12 (part-route-5 with top-eco-10, runs/top-eco-10.rst). It was first run on stand-ins: the partition's clock-tree database
+flat-12 (part-route-5 with top-eco-10, runs/top-eco-10.rst). On release-5
+it failed func SS and shift SS on input hold (-3.4 and -3.5 ps) and on the
+staging registers' offset from the mean (80.5 ps) before the top's
+clock-trunk swaps, and passed all four sessions after them
+(runs/release-5.rst). It was first run on stand-ins: the partition's clock-tree database
 and the top's placed database, each written out as a netlist with
 placement-estimated SPEF. Those runs linked the four
 copies, read the SPEF per copy and passed the annotation and check_setup
@@ -252,7 +261,9 @@ outputs:
   partition's final views and the top's SDC, and reads the budget rows
   from the partition's SDC, in which it only records the clock, the case
   analysis, the uncertainties and every input and output delay. Any other
-  command in that SDC fails the check.
+  command in that SDC fails the check. The partition's supply pins, which
+  its views carry as plain inputs, are taken from the abstract's USE POWER
+  and USE GROUND and left out.
 
 Each copy's reference is the clock arrival at its clock pin plus the
 partition's mean. The figures are:
@@ -270,7 +281,7 @@ pins aside), a row that matches no pin, and a pin without a timed path
 that is not tied. build/checks/budgets/ keeps both sessions' logs and
 budgets_slow.rpt and budgets_fast.rpt, with every pin's figure.
 `BUDGET_TOP_NETLIST`, `BUDGET_TOP_SPEF`, `BUDGET_PART_NETLIST`,
-`BUDGET_PART_SPEF`, `BUDGET_PART_VIEW`, `BUDGET_PART_SDC` and
+`BUDGET_PART_SPEF`, `BUDGET_PART_VIEW`, `BUDGET_PART_LEF`, `BUDGET_PART_SDC` and
 `BUDGET_TOP_SDC` name other files.
 
 Shift mode is not checked. There the top gives every port the tester's
@@ -287,8 +298,9 @@ while the partition routes, and its metal-free ECO, finish and sign-off
 read the partition's final views. The final abstract must be the same file
 as the early one, or the partition's views step fails. Each level's steps
 follow one another, so that the threads in use stay within the machine's 15
-cores: the partition's route takes 6 (`ROUTE_THREADS_spb_part`), the top's
-stages 4 (`THREADS`) and its route 9 (`ROUTE_THREADS_spb`), the partition's
+cores: the partition's route takes 12 (`ROUTE_THREADS_spb_part`), whose
+multi-threaded passes end before the top's route starts, the top's stages
+4 (`THREADS`) and its route 9 (`ROUTE_THREADS_spb`), the partition's
 sign-off run 6 (`SIGNOFF_JOBS_spb_part`) and the top's 12
 (`SIGNOFF_JOBS_spb`). A route repeats exactly only at the same thread
 count.
@@ -317,6 +329,6 @@ through the partition pins that its scan ports reach. Step logs are kept in
 build/make_signoff/, and `SIGNOFF_ARGS` passes options such as `--record` to
 both sign-off runs.
 
-release-4 ran `make signoff` from a clean clone in 4 h 13 min of wall
-clock, in three parts from the stages that its two fixes changed
-(runs/release-4.rst, with the stage times and threads).
+release-5 ran in three parts in one build folder, the last 29 minutes from
+the top's metal-free ECO (runs/release-5.rst, with the stage times and
+threads); release-4 took 4 h 13 min of wall clock (runs/release-4.rst).
